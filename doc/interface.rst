@@ -211,15 +211,20 @@ Hash functions
 
 Both tables use the same two hash functions. The key is cut into bytes
 ``c[j] = key[8j+7:8j]``, j = 0 to 18 for an endpoint key and 0 to 5 for a
-contract key. With ``rotl(x, r)`` the left rotation of an 8-bit value by r
-bits:
+contract key. Way 0 folds the bytes, and way 1 first multiplies byte j by
+``2^(j+1)`` in GF(2^8) with the polynomial x^8 + x^4 + x^3 + x + 1 (0x11B):
 
 .. code-block:: text
 
    H0(key) = c[0] ^ c[1] ^ ... ^ c[n-1]
-   H1(key) = rotl(c[0], 1) ^ rotl(c[1], 2) ^ ... ^ rotl(c[j], (j mod 7) + 1) ^ ...
+   H1(key) = c[0]*2^1 ^ c[1]*2^2 ^ ... ^ c[j]*2^(j+1) ^ ...
 
-``H0`` selects the bucket in way 0 and ``H1`` the bucket in way 1.
+``H0`` selects the bucket in way 0 and ``H1`` the bucket in way 1. The
+factors of different bytes differ, so two keys that differ by the same
+change in two bytes never share both buckets. For example, the endpoint key
+with ``seg_id`` 0x456789, ``addr`` 0xabcdeffedcba987654321055aa33cc77 has
+``H0`` = 0x55 and ``H1`` = 0x1C, and the contract key 0xdeadbeef1234 has
+``H0`` = 0x04 and ``H1`` = 0x57.
 
 Range search
 ~~~~~~~~~~~~
@@ -255,43 +260,44 @@ The registers sit in the ``clk`` domain behind the APB bridge. Addresses are
 byte addresses of 32-bit words. Bits not listed read as 0 and are ignored on
 write.
 
-========  ===============  ======  ==========  ==============================
-Offset    Name             Access  Reset       Fields
-========  ===============  ======  ==========  ==============================
-0x000     ``ID``           RO      0x4D475031  design identifier
-0x004     ``CONFIG``       RO      see text    [5:0] ``L1_FANOUT``
-0x010     ``LOOKUP_EN``    RW      0x00        [7:0] lookup enable, a bit a
-                                               slice
-0x014     ``UPDATE_EN``    RW      0x0F        [7:0] update enable, a bit a
-                                               slice; bit 0 reads 1
-0x018     ``RESET_HOLD``   RW      0xF0        [7:0] hold the slice in reset;
-                                               bit 0 reads 0
-0x01C     ``CLAMP``        RW      0xF0        [7:4] clamp of slice 4 to 7
-                                               closed
-0x020     ``POWER``        RW      0x0         [0] ``SW_ON`` request;
-                                               [8] ``GOOD`` (RO);
-                                               [9] ``LOSS`` (write 1 to clear)
-0x024     ``TABLES_VALID`` RO      0x00        [7:0] the slice's tables are
-                                               valid
-0x028     ``LIVE_COPY``    RO      0x0         [0] live range copy
-0x02C     ``DEFAULT_ACTION`` RW    0x0000      [14:0] action on a contract miss
-0x030     ``CMD``          WO      --          [3:0] opcode; [15:8] slice
-                                               mask; [23:16] index;
-                                               [26:24] table
-0x034     ``STATUS``       RO      0x0         see below
-0x040     ``OPERAND0-7``   RW      0x0         eight words of operand,
-                                               OPERAND0 at 0x040 holds
-                                               bits 31:0
-0x060     ``RESULT0-11``   RO      0x0         twelve words of result,
-                                               RESULT0 at 0x060 holds
-                                               bits 31:0
-========  ===============  ======  ==========  ==============================
+========  ====================  ======  ==========  ==============================
+Offset    Name                  Access  Reset       Fields
+========  ====================  ======  ==========  ==============================
+0x000     ``ID``                RO      0x4D475031  design identifier
+0x004     ``CONFIG``            RO      see text    [5:0] ``L1_FANOUT``
+0x010     ``LOOKUP_EN``         RW      0x00        [7:0] lookup enable, a bit a
+                                                    slice
+0x014     ``UPDATE_EN``         RW      0x0F        [7:0] update enable, a bit a
+                                                    slice; bit 0 reads 1
+0x018     ``RESET_HOLD``        RW      0xF0        [7:0] hold the slice in reset;
+                                                    bit 0 reads 0
+0x01C     ``CLAMP``             RW      0xF0        [7:4] clamp of slice 4 to 7
+                                                    closed
+0x020     ``POWER``             RW      0x0         [0] ``SW_ON`` request;
+                                                    [8] ``GOOD`` (RO);
+                                                    [9] ``LOSS`` (write 1 to clear)
+0x024     ``TABLES_VALID``      RO      0x00        [7:0] the slice's tables are
+                                                    valid
+0x028     ``LIVE_COPY``         RO      0x0         [0] live range copy
+0x02C     ``DEFAULT_ACTION``    RW      0x0000      [14:0] action on a contract miss
+0x030     ``CMD``               WO      --          [3:0] opcode; [15:8] slice
+                                                    mask; [23:16] index;
+                                                    [26:24] table
+0x034     ``STATUS``            RO      0x0         see below
+0x040     ``OPERAND0-7``        RW      0x0         eight words of operand,
+                                                    OPERAND0 at 0x040 holds
+                                                    bits 31:0
+0x060     ``RESULT0-11``        RO      0x0         twelve words of result,
+                                                    RESULT0 at 0x060 holds
+                                                    bits 31:0
+========  ====================  ======  ==========  ==============================
 
 An access completes with ``apb_slverr`` at 1, and changes nothing, when:
 
 * the address is not a register above or is not word aligned;
 * it writes a read-only register (``POWER`` bit 8 aside);
-* it writes ``CMD`` while ``STATUS.BUSY`` is 1, or with an unknown opcode;
+* it writes ``CMD`` while ``STATUS.BUSY`` is 1, or with an unknown opcode,
+  or with ``RELOAD`` while ``TABLES_VALID[0]`` is 0;
 * it writes ``LOOKUP_EN`` with a bit at 1 whose slice has
   ``TABLES_VALID`` at 0 (no bit is changed then);
 * the ``clk`` side is in reset.
@@ -310,9 +316,9 @@ VDD_SW falling, and clearing it clears ``LOOKUP_EN[N]``.
 ``RESET_HOLD`` bits 7:4 and ``CLAMP`` bits 7:4 read 1, and cannot be cleared,
 while ``POWER.GOOD`` is 0.
 
-Clear the clamp of a slice only after its lookups are disabled and its last
-result has left (14 cycles). Otherwise a descriptor accepted in the cycles in
-which the clamp closes is lost.
+Close the clamp of a slice (set its ``CLAMP`` bit) only after its lookups
+are disabled and its last result has left (14 cycles). Otherwise a
+descriptor accepted in the cycles in which the clamp closes is lost.
 
 Status
 ~~~~~~
@@ -377,8 +383,8 @@ Insert
 ~~~~~~
 
 An insert first reads both buckets of the key. If the key is present, its
-group or action is replaced in place by one row write (``REPLACED`` = 1),
-and every copy of it is rewritten. Otherwise the key goes to a free slot of
+group or action is replaced in place (``REPLACED`` = 1) by one row write for
+each bucket that holds it. Otherwise the key goes to a free slot of
 either bucket, way 0 first. If both buckets are full, the engine searches a
 relocation path of at most 16 moves by reading slice 0. A path never holds
 the same slot twice, although it may hold both slots of one bucket. If no
@@ -417,13 +423,17 @@ Clear and reload
 ~~~~~~~~~~~~~~~~
 
 ``CLEAR`` writes zeros to every row in every slice that receives updates
-and sets their ``TABLES_VALID`` bits when it completes. It takes about 2,800
-slots and follows the frame rule, so run it with lookups disabled.
+and sets their ``TABLES_VALID`` bits when it completes. It takes about 1,400
+writes and follows the frame rule, so run it with lookups disabled.
 
 ``RELOAD`` copies slice 0's tables row by row into the slices named in the
-mask, which must receive updates and have their lookups disabled. Each read
-of slice 0 follows the frame rule while slice 0 serves lookups, so a reload
-then takes about 1,400 frames (0.6 ms). It ends by writing slice 0's live
+mask. Mask bit 0 is ignored, and a target that does not receive updates is
+left out and keeps its ``TABLES_VALID`` bit at 0. Disable the targets'
+lookups first: a target that serves lookups is paced by the frame rule and
+may serve old rows while it is copied. A ``RELOAD`` while
+``TABLES_VALID[0]`` is 0 is refused with ``apb_slverr``. Each read of slice 0
+follows the frame rule while slice 0 serves lookups, so a reload then takes
+about 1,400 frames (0.3 ms). It ends by writing slice 0's live
 copy to the targets, then sets their ``TABLES_VALID`` bits. Inserts and
 deletes are commands of their own and cannot run during a reload, so slice 0
 does not change while it is copied.
@@ -465,8 +475,10 @@ A bus word during ``bus_rst_n``            Dropped.
 Power control
 -------------
 
-Slices 4 to 7 run from VDD_SW. Every output of those slices passes a clamp in
-always-on logic, which drives it to 0 while the clamp is closed.
+Slices 4 to 7 run from VDD_SW. Every used output of those slices passes a
+clamp in always-on logic, which drives it to 0 while the clamp is closed.
+The read-back outputs of slices 1 to 7 are not used, because the engine
+reads only slice 0, and are left unconnected.
 
 To turn the east slices off:
 

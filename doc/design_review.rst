@@ -1,0 +1,204 @@
+Mahseer-GPL design review
+=========================
+
+The plan was reviewed before design work by working concrete cases through it
+and recomputing its budgets. Each finding below was shown with a failing
+case, and the Mahseer-GPL design plan now carries its fix. R1 to R11 come
+from that review, and D1 to D5 from a second reading of the fixed plan. No
+finding eased a requirement.
+
+A case is high where the design would give wrong results or lose a key,
+medium where a correct design would miss a target or a check, and low where
+only a constraint file would be wrong. Testbench runs are named by their
+``+test`` value. None of the runs and project scripts named here exists yet,
+and each is marked planned until it does.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - With one rule a row (two ways of 512 one-entry buckets), the contract
+       table stops taking inserts near 50% load, so only about 512 of the
+       1,024 rules fit.
+     - Two ways of 256 buckets with two rules each, a bucket being the same
+       row of a way's two macros. Four 49-bit compares, at no added latency.
+     - bench run test=relocation, which reports the load at the first failed
+       insert (planned)
+   * - R2
+     - high
+     - Key N goes into full bucket b0, which holds Y and W. The path moves Y
+       to c1, moves Z from c1 into W's slot of b0, and moves W to d1. If b0
+       is written from its image at search time, it ends as {N, W}. Z is
+       lost and W is held twice, in every slice.
+     - Every row write is built from the row's current contents, read fresh
+       from slice 0.
+     - bench run test=relocation, directed case (planned), and the
+       relocation model of ``make model`` (planned)
+   * - R3
+     - high
+     - A reload writes only woken slices, whose lookups are off, so the
+       frame rule did not apply. Each of its reads of slice 0 took a
+       descriptor slot there, as did finds issued back to back, and slice 0
+       fell below 595.24 M lookups/s. Reads of different tables in nearby
+       slots also met on the read-back path.
+     - At most one slot in 128 from any slice that serves lookups, reads of
+       slice 0 included, and at most one read outstanding.
+     - bench run test=reload, which measures ``lookup_mps`` on slice 0 and
+       fails any frame with a second update slot (planned)
+   * - R4
+     - medium
+     - The throughput margin is 125 ppm. Counted over a whole run with fill
+       and drain, a correct design gives 595.238 M lookups/s at 40,000 slots
+       and fails the goal.
+     - ``lookup_mps`` counts the lowest slice's descriptors over whole
+       128-slot frames in steady state.
+     - the ``lookup_mps`` figure of bench run test=workload, judged by the
+       goals check (planned)
+   * - R5
+     - high
+     - Slice 5 is serving when the VDD_SW regulator trips and recovers. The
+       forced clamp and reset end as soon as ``pwr_sw_good`` is back, the
+       register bits still say enabled, and slice 5 serves lookups from the
+       SRAM's power-up contents.
+     - An unrequested fall sets sticky clamp, reset-hold and disable bits and
+       a loss flag for slices 4 to 7. Only software clears them, after a
+       reload.
+     - bench run test=power_loss (planned)
+   * - R6
+     - high
+     - The east slices' ``scan_out`` pass clamps whose enables come from
+       clamp registers on a top chain. Those registers carry shift data, so
+       the flush through the east chains fails, and with VDD_SW off the
+       clamps open onto unknown values.
+     - In ``test_mode`` the east clamp enables follow the ``pwr_sw_good``
+       pin.
+     - the scan shift simulation and the clamp netlist check (both
+       planned), and the sdc check in shift mode
+   * - R7
+     - high
+     - ``rst_n`` alone resets the live-copy bit and can fall between the copy
+       and the delete of a move, while the macros and level one keep their
+       contents. Lookups enabled again use the wrong range copy, or meet a
+       key held twice that a later delete removes only once.
+     - Tables count as invalid after ``rst_n``, and lookups stay off until
+       the tables are rewritten (widened by D3). A delete clears every slot
+       that holds the key.
+     - bench run test=reset_clk, with ``rst_n`` in mid-relocation and after
+       a swap (planned)
+   * - R8
+     - high
+     - The top's tree balanced its own registers with the slices' clock
+       pins, so each slice's insertion delay (about 230 ps at SS) fell
+       inside every port path. East results needed about 490 ps against
+       428 ps, and hold on about 3,200 top-to-slice inputs needed some
+       16,000 buffers at FF.
+     - The top's tree is balanced to the slices' registers, each slice pin
+       taking the clock early by the slice's insertion delay, which is a
+       slice budget of about 200 ps at SS.
+     - the slack and clocks checks of the top in every mode, and the flat
+       timing script at SS and FF (planned)
+   * - R9
+     - medium
+     - The fakeram Liberty charges 1.345 pJ on each clock edge, and sign-off
+       adds the macro power on top, which gives 67.5 mW a slice against
+       28.8 mW. The 256x32 alone exceeds its 1.0 mW.
+     - Power and IR runs read a copy of each macro Liberty without internal
+       power, with the macro power set to the specification's figures.
+     - the power check's report by instance at both levels
+   * - R10
+     - medium
+     - VDD and VSS share each column's bump sites, so one rail's bumps are
+       about 71 um apart. The top's drop is estimated at about 2.1% against
+       its 1.6% share, while the slice needs only about 0.2% of its 0.8%.
+     - The 2.4% at peak is split as 0.5% for the slice and 1.9% for the top,
+       and the M8 and M9 mesh is sized from a top IR run before the outline
+       is frozen.
+     - the ir check at both levels, with the map of each rail
+   * - R11
+     - low
+     - The plan gave one setup uncertainty of 25 ps, which is 3% of ``clk``
+       only. An SDC written from it fails the constraint check on
+       ``bus_clk`` and ``pclk``.
+     - The uncertainty is set for each clock at 3% of its period.
+     - the sdc check in every mode
+   * - D1
+     - high
+     - A woken slice that counts its slot phase from its own reset release
+       can be a cycle out of step with the broadcast. An update then lands
+       in the second cycle of a slot in which the slice accepted a
+       descriptor, and both use the single-port macro in the same cycle.
+     - The slot phase is generated once at the top and sent with the
+       broadcast's latency. Slices take it only from ``upd_slot``.
+     - bench run test=power, with the release on both slot parities, and
+       the pipeline model of ``make model`` (both planned)
+   * - D2
+     - high
+     - A relocation path that comes back to a slot already on it is
+       executed as two moves through that slot. The later move finds the
+       entry that the earlier one wrote there, not the one the search saw,
+       so it moves the wrong key and another key is lost.
+     - The search rejects any slot already on the path. The other slot of a
+       bucket on the path stays allowed.
+     - bench run test=relocation, directed case, and the relocation model
+       run with the rule off and on (both planned)
+   * - D3
+     - high
+     - The rule of R7 (lookups only after a clear) refuses a slice that was
+       woken and reloaded, since a reload is not a clear. It also admits a
+       slice whose earlier clear still counts after a reset hold or a power
+       loss.
+     - Each slice has a tables-valid bit, set when a clear or reload
+       completes on it and cleared by any reset of the slice or a power
+       loss. Lookups are gated by it, and reload writes reach a slice whose
+       lookup path is disabled.
+     - bench runs test=reset_clk and test=power (planned)
+   * - D4
+     - high
+     - A reload copied the tables but not the live-copy bit. A woken slice
+       came up on copy A while slice 0 used copy B, and classed ports with
+       the wrong copy.
+     - A reload ends by writing slice 0's live copy to the targets.
+     - bench run test=power, with a wake-up for each live copy (planned)
+   * - D5
+     - high
+     - An insert of a key that is already present put a second copy in a
+       free slot. Lookups take the lower way and slot, which can hold the
+       old copy, so the old value stayed in force.
+     - An insert reads both buckets first. If the key is present, its value
+       is replaced in place by one row write for each bucket that holds it.
+     - bench run test=replace (planned)
+
+Design choices
+--------------
+
+The first review left two points as design choices rather than faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 33 22
+
+   * - Point
+     - Outcome
+     - Covered by
+   * - A slice released from reset hold a cycle out of step with the engine
+       applies each update in its own next slot.
+     - Superseded by D1, because the slot phase now comes from the top and
+       no slice can be out of step.
+     - as D1
+   * - The compare path after an endpoint read is estimated at about 420 ps
+       of compare and select, 710 ps in all at SS, and still closes in the
+       macro's output cycle.
+     - No change. If placed timing misses, the macro outputs are registered
+       at one cycle of latency each, within the latency limit.
+     - the slice's placed timing and the slack check, and the
+       ``latency_cycles`` figure of bench run test=workload (planned)
