@@ -123,6 +123,11 @@ Every accepted descriptor gives exactly one result, with ``resN_valid`` at 1
 for one cycle. Results leave in acceptance order with a fixed latency of at
 most 14 cycles, counted from the accepting edge to the edge at which
 ``resN_valid`` is first seen at 1. All eight slices have the same latency.
+The ``resN_tag``, ``resN_src_group``, ``resN_dst_group`` and ``resN_action``
+outputs are 0 in every cycle in which ``resN_valid`` is 0.
+
+When ``rst_n`` falls, every ``descN_ready`` and ``resN_valid`` falls at once.
+Descriptors in flight are then dropped without a result.
 
 Each descriptor is looked up as follows.
 

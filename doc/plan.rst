@@ -43,31 +43,31 @@ range unit classes the destination port. The two groups, the protocol and the
 class then form the contract key. Every stage has a fixed length, so results
 leave in acceptance order.
 
-The planned stages are given below, counted in ``clk`` edges after the edge
-that accepts the descriptor.
+The stages are given below, counted in ``clk`` edges after the edge that
+accepts the descriptor (edge 0 loads the descriptor register). Each macro
+read is started by one edge and compared in the cycle after it, and the
+selection is registered one edge later, so the compare and select of each
+table have a cycle each. The result register loads at edge 9, so the
+latency as the interface counts it is 10 cycles, against 14 allowed.
 
-=====  =============================  ===========================  =====================
-Edge   Endpoint path                  Range path                   Contract path
-=====  =============================  ===========================  =====================
+=====  ===========================  ===========================  =====================
+Edge   Endpoint path                Range path                   Contract path
+=====  ===========================  ===========================  =====================
 0      descriptor register
-1      source and destination         level-one compares and
-       hashes, both ways              count
-2      read of the source buckets,    level-two read, row
-       both ways                      {copy, level-one index}
-3      read of the destination        level-two compares and
-       buckets, source compares and   count
-       group select
-4      destination compares and       class read
-       group select
-5                                     class byte select            key {source group,
-                                                                   destination group,
-                                                                   protocol, class}
-6                                                                  hashes, both ways
-7                                                                  bucket read
-8                                                                  four 49-bit compares,
-                                                                   action select
-9      result register at the ports
-=====  =============================  ===========================  =====================
+1      hashes of both keys,         level-one compares of both
+       both ways                    copies
+2      source bucket read           level-one count, level-two
+                                    row
+3      destination bucket read,     level-two read
+       source hits
+4      destination hits             level-two compares, class
+                                    address
+5      groups registered            class read
+6                                   class byte                   key and hashes
+7                                                                bucket read
+8                                                                hits and actions
+9      result register
+=====  ===========================  ===========================  =====================
 
 A descriptor samples the live range copy when it is accepted and uses that
 copy for level one, level two and the class, so a copy swap never mixes the
@@ -241,9 +241,17 @@ share slot boundaries. ``upd_valid`` is 1 only in a cycle in which
 ``desc_ready`` at 0 in the slot and makes the access to its table at the same
 pipeline offset as a descriptor's read of that table. A descriptor accepted in
 the slot before therefore sees the table before the write, and one accepted in
-the slot after sees it after the write. The live-copy bit is written at the
-offset at which a descriptor samples it (acceptance), and level one at the
-offset of the level-one compare.
+the slot after sees it after the write. The live-copy bit and level one are
+written at the edge at which a descriptor of that slot would have been
+accepted, since a descriptor samples both there.
+
+At the slice's pins, ``desc_ready`` can be 1 only in a cycle two cycles after
+one in which ``upd_slot`` is 1. An access presented with ``upd_slot`` in cycle
+t removes the ready cycle t+2 and acts as a descriptor accepted at the end of
+cycle t+2. The slice registers ``rst_n``, so it can keep ``desc_ready`` at 1
+for up to two cycles after its ``rst_n`` pin falls. The top therefore gates
+each ``descN_ready`` and ``resN_valid`` with its own reset synchronizer, which
+asserts at once.
 
 Top units
 ---------

@@ -12,6 +12,9 @@ package mahseer_pkg;
   localparam int GROUP_BITS = 16;
   localparam int ACTION_BITS = 15;
 
+  // range level-one boundaries a copy, 16 to 32
+  localparam int L1_FANOUT = 32;
+
   // update access table codes
   localparam logic [2:0] TABLE_EP_WAY0 = 3'd0;
   localparam logic [2:0] TABLE_EP_WAY1 = 3'd1;
