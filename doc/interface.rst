@@ -153,7 +153,10 @@ whose lookups are enabled, at most one slot is taken by an update access.
 Reads of slice 0 count against slice 0. A slice accepts at least 127
 descriptors in every frame in which it is enabled and fed, which is
 600 M x 127/128 = 595.3 M lookups/s. While no slice that an access reaches
-has its lookups enabled, the engine may take every slot.
+has its lookups enabled, the engine may take every slot. A slice's lookups
+therefore start, after ``LOOKUP_EN`` is set, only once the engine has made no
+access for 128 slots, so a slice that was written without pacing cannot
+serve lookups within the same frame.
 
 Tables
 ------
@@ -328,6 +331,9 @@ descriptor accepted in the cycles in which the clamp closes is lost.
 Status
 ~~~~~~
 
+All status fields are cleared when a command starts and are filled in as it
+runs, so read them once ``BUSY`` is 0.
+
 =======  ==========  ========================================================
 Bits     Field       Meaning
 =======  ==========  ========================================================
@@ -379,6 +385,17 @@ Code    Command                Operands and result
                                into RESULT0-11
 ======  =====================  ================================================
 
+``RESULT0-11`` holds the row after a ``READ`` and the group or action after a
+``FIND`` that found the key, with the other bits 0. It reads 0 after a
+``FIND`` that missed, after every other command and after reset, and is not
+defined while ``BUSY`` is 1.
+
+Replace, find and delete report in ``WAY``, ``SLOT`` and ``BUCKET`` the first
+copy of the key in lookup order, and an insert the slot where the key was
+written. An insert that ends with code 1 reports 0 in ``MOVES``, ``WAY``,
+``SLOT`` and ``BUCKET``, and one that ends with code 3 reports the moves
+already made.
+
 ``READ`` table codes: 0 endpoint way 0, 1 endpoint way 1, 2 contract way 0,
 3 contract way 1, 4 range level two (index = {copy, row}), 5 range classes
 (index = {copy, row}), 6 range level one (index = {copy, j}), 7 live copy.
@@ -394,8 +411,11 @@ either bucket, way 0 first. If both buckets are full, the engine searches a
 relocation path of at most 16 moves by reading slice 0. A path never holds
 the same slot twice, although it may hold both slots of one bucket. If no
 path is found, the insert ends with code 1 (table full) and nothing is
-changed. The engine finds a path for every insert up to 85% load (870
-entries) with random keys.
+changed. The search is a random walk of at most 16 moves, tried up to 128
+times. With random keys, a model of this search placed every key up to 870
+entries (85% load) in each of 300 fills, and the first failure came at 86%
+to 92% load. An insert that ends full makes about 2,200 reads, which take
+0.47 ms while slice 0 serves lookups.
 
 A path is executed from its free end. Each moved entry is first written to
 its new bucket, then removed from its old one, by the row write that puts

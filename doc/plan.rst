@@ -229,7 +229,9 @@ Code  Table                Address             Data
 7     live copy            ignored             [0] live copy
 ====  ===================  ==================  ==================================
 
-A read returns the row in the low bits of ``upd_rdata``, the rest 0.
+A read returns the row in the low bits of ``upd_rdata``, the rest 0. A write
+uses only the low bits of ``upd_wdata`` that the table's row holds, and the
+rest may hold anything.
 
 Slot protocol
 ~~~~~~~~~~~~~
