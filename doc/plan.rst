@@ -381,6 +381,29 @@ Clear and reload
    Inserts and deletes are commands of their own, so slice 0 does not change
    while it is copied.
 
+Access windows
+   Two Murphi models check these rules (Mahseer-GPL protocol models). The
+   pipeline model moved each table's update access one edge at a time
+   against a descriptor in flight and against the single port of each macro.
+   Counted from the edge at which the update's slot would have accepted a
+   descriptor, the access passes in the windows below. The RTL uses the
+   first edge of each window for the live-copy bit and level one and the
+   descriptor's own read edge for the macros.
+
+   ==============  ===========  ========
+   Table           Passing      RTL
+   ==============  ===========  ========
+   live copy       -1 to 2      0
+   level one       -1 to 2      0
+   endpoint        2 to 3       2
+   level two       2 to 4       3
+   classes         4 to 6       5
+   contract        6 to 8       7
+   ==============  ===========  ========
+
+   The relocation model showed that writes may reach the slices at different
+   times without a missed key, as long as each slice applies them in order.
+
 Resets
 ------
 
