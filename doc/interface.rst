@@ -529,8 +529,10 @@ APB timing
 ----------
 
 The bridge passes each access to the ``clk`` domain by a four-phase request
-and acknowledge handshake. An access takes about five ``pclk`` cycles from
-``apb_enable`` to ``apb_ready``. The bridge sees the ``clk`` domain in reset
+and acknowledge handshake. An access completes five ``pclk`` edges after
+``apb_enable`` rises. A write takes effect in the ``clk`` domain before the
+access completes, so its effect (a lookup enable, say) can be seen at the
+ports up to three ``pclk`` cycles before ``apb_ready``. The bridge sees the ``clk`` domain in reset
 from the fall of ``rst_n`` until two ``pclk`` edges after its rise, and
 completes every access in that time with ``apb_slverr`` and ``apb_rdata`` 0.
 

@@ -1,0 +1,91 @@
+// East slice output clamps
+
+module mahseer_clamp (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        power_good_pin,
+  input  logic        open_next,
+  input  logic        slice_desc_ready,
+  input  logic        slice_res_valid,
+  input  logic [11:0] slice_res_tag,
+  input  logic [15:0] slice_res_src_group,
+  input  logic [15:0] slice_res_dst_group,
+  input  logic [14:0] slice_res_action,
+  input  logic [3:0]  slice_scan_out,
+  output logic        desc_ready,
+  output logic        res_valid,
+  output logic [11:0] res_tag,
+  output logic [15:0] res_src_group,
+  output logic [15:0] res_dst_group,
+  output logic [14:0] res_action,
+  output logic [3:0]  scan_out
+);
+
+  localparam int WIDTH = 61;
+  localparam int SPAN = 8;
+  localparam int COPIES = (WIDTH + SPAN - 1) / SPAN;
+
+  logic              ports_open;
+  logic [COPIES:0]   clamp_open;
+  logic [COPIES-1:0] enable;
+  logic              scan_enable;
+  logic [WIDTH-1:0]  unclamped;
+  logic [WIDTH-1:0]  clamped;
+
+  // Close the result clamps at once when rst_n falls, as the port gate of a west slice
+  // does, so that an east result passes one AND like a west one.
+  mahseer_rst_sync #(
+    .STAGES(7)
+  ) u_rst_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .rst_n_sync(ports_open)
+  );
+
+  // Register the enable beside the clamps, one copy for every eight of them and one
+  // for the scan outputs, so that the path into the result ports stays short. It needs
+  // no reset of its own, because reset clears the broadcast stage that feeds it.
+  always_ff @(posedge clk) begin
+    clamp_open <= {(COPIES + 1){open_next}};
+  end
+
+  // In test mode the enables follow the supply pin, because the enable registers shift
+  // scan data. The scan outputs ignore rst_n, so that a chain shifts whatever it holds.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : gen_enable
+    assign enable[copy] = ports_open & (test_mode ? power_good_pin : clamp_open[copy]);
+  end
+
+  assign scan_enable = test_mode ? power_good_pin : clamp_open[COPIES];
+
+  // gather outputs
+  assign unclamped = {
+    slice_desc_ready,
+    slice_res_valid,
+    slice_res_tag,
+    slice_res_src_group,
+    slice_res_dst_group,
+    slice_res_action
+  };
+
+  // clamp each bit
+  for (genvar i = 0; i < WIDTH; i++) begin : gen_cell
+    mahseer_clamp_cell u_cell (
+      .data_in(unclamped[i]),
+      .enable(enable[i / SPAN]),
+      .data_out(clamped[i])
+    );
+  end
+
+  assign {desc_ready, res_valid, res_tag, res_src_group, res_dst_group, res_action} = clamped;
+
+  for (genvar i = 0; i < 4; i++) begin : gen_scan_cell
+    mahseer_clamp_cell u_cell (
+      .data_in(slice_scan_out[i]),
+      .enable(scan_enable),
+      .data_out(scan_out[i])
+    );
+  end
+
+endmodule

@@ -1,0 +1,15 @@
+// Isolation clamp cell
+
+module mahseer_clamp_cell (
+  input  logic data_in,
+  input  logic enable,
+  output logic data_out
+);
+
+  AND2x2_ASAP7_75t_R u_and (
+    .A(data_in),
+    .B(enable),
+    .Y(data_out)
+  );
+
+endmodule
