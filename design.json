@@ -13,6 +13,7 @@
     "rtl/mahseer_ct_unit.sv",
     "rtl/mahseer_update_unit.sv",
     "rtl/mahseer_slice.sv",
+    "rtl/mahseer_test_select.sv",
     "rtl/mahseer_sync.sv",
     "rtl/mahseer_rst_sync.sv",
     "rtl/mahseer_clamp_cell.sv",

@@ -30,6 +30,7 @@
   "bench": {
     "top": "mahseer_tb",
     "files": [
+      "rtl/mahseer_test_select.sv",
       "rtl/mahseer_sync.sv",
       "rtl/mahseer_rst_sync.sv",
       "rtl/mahseer_clamp_cell.sv",

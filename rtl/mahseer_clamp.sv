@@ -54,10 +54,24 @@ module mahseer_clamp (
   // In test mode the enables follow the supply pin, because the enable registers shift
   // scan data. The scan outputs ignore rst_n, so that a chain shifts whatever it holds.
   for (genvar copy = 0; copy < COPIES; copy++) begin : gen_enable
-    assign enable[copy] = ports_open & (test_mode ? power_good_pin : clamp_open[copy]);
+    logic selected;
+
+    mahseer_test_select u_select (
+      .test_mode(test_mode),
+      .test_value(power_good_pin),
+      .func_value(clamp_open[copy]),
+      .selected(selected)
+    );
+
+    assign enable[copy] = ports_open & selected;
   end
 
-  assign scan_enable = test_mode ? power_good_pin : clamp_open[COPIES];
+  mahseer_test_select u_scan_select (
+    .test_mode(test_mode),
+    .test_value(power_good_pin),
+    .func_value(clamp_open[COPIES]),
+    .selected(scan_enable)
+  );
 
   // gather outputs
   assign unclamped = {

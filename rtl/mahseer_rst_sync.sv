@@ -21,6 +21,11 @@ module mahseer_rst_sync #(
   end
 
   // Pass the pin straight through in test mode, so that scan controls every reset.
-  assign rst_n_sync = test_mode ? rst_n : stages[STAGES-1];
+  mahseer_test_select u_bypass (
+    .test_mode(test_mode),
+    .test_value(rst_n),
+    .func_value(stages[STAGES-1]),
+    .selected(rst_n_sync)
+  );
 
 endmodule

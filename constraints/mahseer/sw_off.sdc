@@ -1,0 +1,30 @@
+# Top mode with VDD_SW off
+
+set timing_mode sw_off
+source constraints/mahseer/clocks.sdc
+
+# Hold scan_en and test_mode at 0, as in functional operation, so that the
+# reset synchronizers and east clamps take their functional inputs and the
+# clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Hold every clamp enable at 0, because the clamps of slices 4 to 7 stay
+# closed while VDD_SW is off. Nothing from an unpowered slice is then timed.
+set clamp_enables [get_pins -hierarchical *clamp*u_and/B]
+set_case_analysis 0 $clamp_enables
+
+# Ports by interface
+source constraints/mahseer/boundary.sdc
+source /opt/signoff/sdc.tcl
+source constraints/mahseer/desc_res.sdc
+source constraints/mahseer/bus.sdc
+source constraints/mahseer/apb.sdc
+source constraints/mahseer/power.sdc
+source constraints/mahseer/reset_test.sdc
+
+# Scan data is ignored while scan_en is 0. Bound scan_in by the tester's
+# period alone, so that the slices' scan pins keep a timed path, and cut
+# scan_out. Shift mode times both against the tester's budgets.
+set_max_delay -from [get_ports scan_in*] 10000
+set_false_path -to [get_ports scan_out*]
