@@ -1,0 +1,17 @@
+# Tool commands and options
+
+THREADS ?= 8
+
+# synthesis
+SYNTH_RUN = gatesyn tools/synth.tcl
+
+# layout
+# Laying out reads and writes its own database, which only the same tool
+# reads back, so every stage also writes a DEF for the open tools.
+LAYOUT_RUN = laypnr -threads $(THREADS) -no_splash -exit
+
+# equivalence
+EQUIVALENCE_RUN = tools/equivalence.sh
+
+# simulation
+SIM_RUN = poppy sim
