@@ -1,0 +1,288 @@
+# Mahseer-GPL build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+BUILD := build
+SLICE := $(BUILD)/slice
+TOP := $(BUILD)/mahseer
+
+# Kit views
+KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(KIT_DIR)/lib/NLDM
+VT_FLAVOURS := R L SL
+CELL_LIBS := $(foreach vt,$(VT_FLAVOURS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+MACROS := fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_256x32
+MACRO_LIBS := $(MACROS:%=$(LIB_DIR)/%.lib)
+TECH_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VT_FLAVOURS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(MACROS:%=$(KIT_DIR)/lef/%.lef)
+
+# Flops map to DFFHQN, whose scan twin is SDFH, and the smallest cells
+# and the delay cells stay out as in the kit's own flow.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
+
+# Views of hardened blocks, set for the top
+EXTRA_LEFS ?=
+EXTRA_LIBS ?=
+
+export KIT_DIR TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE THREADS EXTRA_LEFS EXTRA_LIBS
+export FLOW_DIR := flow
+export LIB_FILES := $(CELL_LIBS) $(MACRO_LIBS)
+
+# Open tools for the checks and pictures
+CHECK_RUN = openroad -no_splash -exit
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+# RTL
+# The slice's files are those that sign-off reads for it.
+RTL_FILES := rtl/mahseer_pkg.sv $(filter-out rtl/mahseer_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/slice.json"))["files"]))' 2>/dev/null)
+SLICE_SDC ?= constraints/slice/func.sdc
+TOP_SDC ?= constraints/mahseer/func.sdc
+SDC_INPUTS := $(wildcard constraints/*/*.sdc)
+
+# Slice size parameter, empty for the RTL's own value
+L1_FANOUT ?=
+SLICE_PARAMETERS := $(if $(L1_FANOUT),L1_FANOUT=$(L1_FANOUT))
+
+.PHONY: all check model check-scripts check-flow slice slice-ci slice-synth slice-floorplan slice-pdn slice-place \
+  slice-check slice-check-placed slice-equivalence slice-early slice-size slice-abstract slice-picture \
+  mahseer mahseer-synth mahseer-place mahseer-picture clean-slice clean-mahseer FORCE
+
+all: slice
+
+# What CI runs
+check: slice-ci
+
+model:
+	$(MAKE) -C model
+
+# Content stamps
+# A stage runs again only when the content of its inputs changes, so each
+# has a sum file that is rewritten only when the sums differ.
+define stamp
+@mkdir -p $(@D)/logs $(@D)/reports
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@echo "settings: $(1)" >> $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# One layout stage: level, stage script, database name
+define layout
+RESULTS=$(BUILD)/$(1) REPORTS=$(BUILD)/$(1)/reports LOGS=$(BUILD)/$(1)/logs \
+  $(LAYOUT_RUN) flow/$(1)/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(3).log
+endef
+
+# --- slice ---
+
+slice: $(SLICE)/3_3_place_detail.odb slice-picture slice-check-placed
+slice-synth: $(SLICE)/1_synth.v
+slice-floorplan: $(SLICE)/2_1_floorplan.odb
+slice-pdn: $(SLICE)/2_2_pdn.odb
+slice-place: $(SLICE)/3_3_place_detail.odb
+
+# The part that CI runs: synthesis, the flow through global placement and
+# scan stitching, the layout checks, the equivalence check, the early
+# sign-off, and the own checks on their bad inputs.
+slice-ci: slice-equivalence slice-check check-scripts check-flow slice-early
+
+SLICE_ENV := DESIGN_TOP=mahseer_slice SDC_FILE=$(SLICE_SDC) NETLIST=$(SLICE)/1_synth.v
+
+$(SLICE)/1_synth.sum: $(SLICE_RTL) $(SDC_INPUTS) tools/synth.tcl FORCE
+	@test -n "$(SLICE_RTL)" || { echo "no slice RTL list in designs/slice.json"; exit 1; }
+	$(call stamp,$(SLICE_SDC) $(SLICE_PARAMETERS) $(DONT_USE))
+
+$(SLICE)/1_synth.v: $(SLICE)/1_synth.sum
+	$(call synthesize,$(SLICE),mahseer_slice,$(SLICE_SDC),$(SLICE_PARAMETERS),,$(SLICE_RTL))
+	tclsh scripts/slvt_share.tcl $@ 25
+
+define synthesize
+DESIGN_TOP=$(2) NETLIST=$(1)/1_synth.v STAGES_DIR=$(1)/1_synth_stages \
+  REFERENCE=$(1)/1_synth_ref.v REPORTS=$(1)/reports \
+  RTL_FILES="$(6)" RTL_INCLUDES="rtl" PARAMETERS="$(4)" BLACKBOXES="$(5)" \
+  SDC_FILE=$(3) SDC_DIRS="/opt/signoff constraints" \
+  $(SYNTH_RUN) 2>&1 | tee $(1)/logs/1_synth.log
+endef
+
+$(SLICE)/2_1_floorplan.sum: $(SLICE)/1_synth.v $(SDC_INPUTS) flow/common.tcl \
+    flow/slice/settings.tcl flow/slice/floorplan.tcl FORCE
+	$(call stamp,$(SLICE_SDC))
+$(SLICE)/2_1_floorplan.odb: $(SLICE)/2_1_floorplan.sum
+	$(SLICE_ENV) $(call layout,slice,floorplan,2_1_floorplan)
+
+$(SLICE)/2_2_pdn.sum: $(SLICE)/2_1_floorplan.odb flow/common.tcl flow/slice/settings.tcl \
+    flow/slice/pdn.tcl FORCE
+	$(call stamp,$(SLICE_SDC))
+$(SLICE)/2_2_pdn.odb: $(SLICE)/2_2_pdn.sum
+	$(SLICE_ENV) $(call layout,slice,pdn,2_2_pdn)
+
+$(SLICE)/2_3_scan_swap.sum: $(SLICE)/2_2_pdn.odb flow/common.tcl flow/slice/settings.tcl \
+    flow/slice/scan_swap.tcl FORCE
+	$(call stamp,$(SLICE_SDC))
+$(SLICE)/2_3_scan_swap.odb: $(SLICE)/2_3_scan_swap.sum
+	$(SLICE_ENV) $(call layout,slice,scan_swap,2_3_scan_swap)
+
+$(SLICE)/3_1_place_global.sum: $(SLICE)/2_3_scan_swap.odb $(SDC_INPUTS) flow/common.tcl \
+    flow/slice/settings.tcl flow/slice/place_global.tcl FORCE
+	$(call stamp,$(SLICE_SDC))
+$(SLICE)/3_1_place_global.odb: $(SLICE)/3_1_place_global.sum
+	$(SLICE_ENV) $(call layout,slice,place_global,3_1_place_global)
+
+$(SLICE)/3_2_scan_stitch.sum: $(SLICE)/3_1_place_global.odb $(SDC_INPUTS) flow/common.tcl \
+    flow/slice/settings.tcl flow/slice/scan_stitch.tcl FORCE
+	$(call stamp,$(SLICE_SDC))
+$(SLICE)/3_2_scan_stitch.odb: $(SLICE)/3_2_scan_stitch.sum
+	$(SLICE_ENV) $(call layout,slice,scan_stitch,3_2_scan_stitch)
+
+$(SLICE)/3_3_place_detail.sum: $(SLICE)/3_2_scan_stitch.odb $(SDC_INPUTS) flow/common.tcl \
+    flow/slice/settings.tcl flow/slice/place_detail.tcl FORCE
+	$(call stamp,$(SLICE_SDC))
+$(SLICE)/3_3_place_detail.odb: $(SLICE)/3_3_place_detail.sum
+	$(SLICE_ENV) $(call layout,slice,place_detail,3_3_place_detail)
+	tclsh scripts/slvt_share.tcl $(SLICE)/3_3_place_detail.v 25
+
+# Floorplan and scan targets, after stitching and after legalization
+slice-check: $(SLICE)/3_2_scan_stitch.odb
+	SETTINGS=flow/slice/settings.tcl DEF_FILE=$(SLICE)/3_2_scan_stitch.def LEGAL=0 \
+	  $(CHECK_RUN) scripts/check_layout.tcl 2>&1 | tee $(SLICE)/logs/check_layout_3_2.log
+
+slice-check-placed: $(SLICE)/3_3_place_detail.odb
+	SETTINGS=flow/slice/settings.tcl DEF_FILE=$(SLICE)/3_3_place_detail.def LEGAL=1 \
+	  $(CHECK_RUN) scripts/check_layout.tcl 2>&1 | tee $(SLICE)/logs/check_layout_3_3.log
+
+slice-equivalence: $(SLICE)/3_2_scan_stitch.odb
+	DESIGN_TOP=mahseer_slice CANDIDATE=$(SLICE)/3_2_scan_stitch.v \
+	  EQ_DIR=$(SLICE)/equivalence STAGES_DIR=$(SLICE)/1_synth_stages \
+	  RTL_FILES="$(SLICE_RTL)" RTL_INCLUDES="rtl" PARAMETERS="$(SLICE_PARAMETERS)" \
+	  SCAN_OUTPUTS="scan_out" SCAN_ENABLE="scan_en" CLOCKS="clk" BUDGET_SECONDS=600 \
+	  $(EQUIVALENCE_RUN) 2>&1 | tee $(SLICE)/logs/equivalence.log
+
+slice-early: $(SLICE)/3_2_scan_stitch.odb
+	signoff run signoff/slice.toml --early $(SLICE)/3_2_scan_stitch.def
+
+# Cell count at another level-one fan-out, in a folder of its own
+SIZE_DIR = $(BUILD)/slice_l1_$(L1_FANOUT)
+slice-size:
+	@test -n "$(L1_FANOUT)" || { echo "give L1_FANOUT"; exit 1; }
+	@mkdir -p $(SIZE_DIR)/logs $(SIZE_DIR)/reports
+	$(call synthesize,$(SIZE_DIR),mahseer_slice,$(SLICE_SDC),L1_FANOUT=$(L1_FANOUT),,$(SLICE_RTL))
+	tclsh scripts/slvt_share.tcl $(SIZE_DIR)/1_synth.v 25
+
+# Views of the placed slice for the top
+# The views come from constraints without port drivers.
+slice-abstract: $(SLICE)/mahseer_slice.lef
+$(SLICE)/4_abstract.sum: $(SLICE)/3_3_place_detail.odb $(SDC_INPUTS) flow/common.tcl \
+    flow/slice/abstract.tcl FORCE
+	$(call stamp)
+$(SLICE)/mahseer_slice.lef $(SLICE)/mahseer_slice_ss.lib &: $(SLICE)/4_abstract.sum
+	DESIGN_TOP=mahseer_slice SDC_FILE=constraints/slice/views.sdc \
+	  $(call layout,slice,abstract,4_abstract)
+
+# --- top ---
+
+# The top places each slice by the views of the placed slice.
+TOP_ENV := DESIGN_TOP=mahseer SDC_FILE=$(TOP_SDC) NETLIST=$(TOP)/1_synth.v \
+  EXTRA_LEFS=$(SLICE)/mahseer_slice.lef EXTRA_LIBS=$(SLICE)/mahseer_slice_ss.lib
+SLICE_VIEWS := $(SLICE)/mahseer_slice.lef $(SLICE)/mahseer_slice_ss.lib
+
+mahseer: $(TOP)/3_3_place_detail.odb mahseer-picture mahseer-check
+mahseer-synth: $(TOP)/1_synth.v
+mahseer-place: $(TOP)/3_3_place_detail.odb
+
+$(TOP)/1_synth.sum: $(RTL_FILES) $(SDC_INPUTS) $(SLICE_VIEWS) tools/synth.tcl FORCE
+	$(call stamp,$(TOP_SDC) $(DONT_USE))
+$(TOP)/1_synth.v: $(TOP)/1_synth.sum
+	$(TOP_ENV) $(call synthesize,$(TOP),mahseer,$(TOP_SDC),,,$(RTL_FILES))
+	tclsh scripts/slvt_share.tcl $@ 25
+
+$(TOP)/2_1_floorplan.sum: $(TOP)/1_synth.v $(SLICE_VIEWS) $(SDC_INPUTS) flow/common.tcl \
+    flow/mahseer/settings.tcl flow/mahseer/floorplan.tcl FORCE
+	$(call stamp,$(TOP_SDC))
+$(TOP)/2_1_floorplan.odb: $(TOP)/2_1_floorplan.sum
+	$(TOP_ENV) $(call layout,mahseer,floorplan,2_1_floorplan)
+
+$(TOP)/2_2_pdn.sum: $(TOP)/2_1_floorplan.odb flow/common.tcl flow/mahseer/settings.tcl \
+    flow/mahseer/pdn.tcl FORCE
+	$(call stamp,$(TOP_SDC))
+$(TOP)/2_2_pdn.odb: $(TOP)/2_2_pdn.sum
+	$(TOP_ENV) $(call layout,mahseer,pdn,2_2_pdn)
+
+$(TOP)/3_1_place_global.sum: $(TOP)/2_2_pdn.odb $(SDC_INPUTS) flow/common.tcl \
+    flow/mahseer/settings.tcl flow/mahseer/place_global.tcl FORCE
+	$(call stamp,$(TOP_SDC))
+$(TOP)/3_1_place_global.odb: $(TOP)/3_1_place_global.sum
+	$(TOP_ENV) $(call layout,mahseer,place_global,3_1_place_global)
+
+$(TOP)/3_3_place_detail.sum: $(TOP)/3_1_place_global.odb $(SDC_INPUTS) flow/common.tcl \
+    flow/mahseer/settings.tcl flow/mahseer/place_detail.tcl FORCE
+	$(call stamp,$(TOP_SDC))
+$(TOP)/3_3_place_detail.odb: $(TOP)/3_3_place_detail.sum
+	$(TOP_ENV) $(call layout,mahseer,place_detail,3_3_place_detail)
+	tclsh scripts/slvt_share.tcl $(TOP)/3_3_place_detail.v 25
+
+mahseer-check: $(TOP)/3_3_place_detail.odb
+	SETTINGS=flow/mahseer/settings.tcl DEF_FILE=$(TOP)/3_3_place_detail.def LEGAL=1 \
+	  EXTRA_LEFS=$(SLICE)/mahseer_slice.lef \
+	  $(CHECK_RUN) scripts/check_layout.tcl 2>&1 | tee $(TOP)/logs/check_layout.log
+
+# --- own checks ---
+
+# Each of the project's own checks must fail on its bad input.
+check-scripts:
+	@echo "check-scripts: SLVT count of tests/cases/slvt_heavy.v, which must fail"
+	@if tclsh scripts/slvt_share.tcl tests/cases/slvt_heavy.v 25; then \
+	  echo "check-scripts: the SLVT count passed a netlist two thirds SLVT"; exit 1; fi
+	@echo "check-scripts: layout targets of tests/cases/layout_bad.def, which must fail"
+	@if SETTINGS=flow/slice/settings.tcl DEF_FILE=tests/cases/layout_bad.def \
+	  $(CHECK_RUN) scripts/check_layout.tcl; then \
+	  echo "check-scripts: the layout check passed a turned macro"; exit 1; fi
+	@echo "check-scripts: port removal on a netlist without the port, which must fail"
+	@if tclsh scripts/drop_ports.tcl tests/cases/slvt_heavy.v /dev/null scan_out; then \
+	  echo "check-scripts: port removal passed a missing port"; exit 1; fi
+	@echo "check-scripts: 3 passed, 0 failed"
+
+# The flow's own stops, on a placed slice's inputs
+check-flow: $(SLICE)/2_1_floorplan.odb
+	@mkdir -p $(BUILD)/flow_tests/logs $(BUILD)/flow_tests/reports
+	@echo "check-flow: floorplan with a constraint that names a missing port, which must stop"
+	@if $(SLICE_ENV) SDC_FILE=tests/cases/unmatched.sdc RESULTS=$(BUILD)/flow_tests \
+	  REPORTS=$(BUILD)/flow_tests/reports $(LAYOUT_RUN) flow/slice/floorplan.tcl \
+	  > $(BUILD)/flow_tests/logs/unmatched.log 2>&1; then \
+	  echo "check-flow: the floorplan took the missing port"; exit 1; fi
+	@grep "unmatched:" $(BUILD)/flow_tests/logs/unmatched.log
+	@echo "check-flow: two macros on one place, which must stop"
+	@if $(SLICE_ENV) RESULTS=$(SLICE) REPORTS=$(BUILD)/flow_tests/reports \
+	  $(LAYOUT_RUN) tests/cases/macro_overlap.tcl > $(BUILD)/flow_tests/logs/overlap.log 2>&1; then \
+	  echo "check-flow: the macro check took two macros on one place"; exit 1; fi
+	@grep "overlap" $(BUILD)/flow_tests/logs/overlap.log
+	@echo "check-flow: 2 passed, 0 failed"
+
+# --- pictures ---
+
+slice-picture: $(SLICE)/slice_placed.png
+$(SLICE)/slice_placed.png: $(SLICE)/3_3_place_detail.odb flow/picture.tcl
+	DEF_FILE=$(SLICE)/3_3_place_detail.def IMAGE=$@ $(PICTURE_RUN) flow/picture.tcl \
+	  2>&1 | tee $(SLICE)/logs/picture.log
+
+mahseer-picture: $(TOP)/mahseer_placed.png
+$(TOP)/mahseer_placed.png: $(TOP)/3_3_place_detail.odb flow/picture.tcl
+	DEF_FILE=$(TOP)/3_3_place_detail.def IMAGE=$@ EXTRA_LEFS=$(SLICE)/mahseer_slice.lef \
+	  $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(TOP)/logs/picture.log
+
+clean-slice:
+	rm -rf $(SLICE)
+
+clean-mahseer:
+	rm -rf $(TOP)
+
+FORCE:

@@ -1,0 +1,242 @@
+# Shared flow procedures
+
+proc flow_fail {message} {
+  puts "ERROR: $message"
+  exit 1
+}
+
+proc flow_step {message} {
+  puts "flow: $message"
+}
+
+proc read_kit_lefs {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(EXTRA_LEFS)] {
+    read_lef $lef
+  }
+}
+
+proc read_kit_libs {} {
+  foreach lib [concat $::env(LIB_FILES) $::env(EXTRA_LIBS)] {
+    read_liberty $lib
+  }
+}
+
+# Read the constraints and stop on any name that matches nothing.
+# Each query is wrapped while the file runs, because a query that finds
+# nothing is only a warning to the timer.
+proc read_checked_sdc {file} {
+  set ::flow_unmatched {}
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename $query flow_plain_$query
+    proc $query {args} [string map [list QUERY $query] {
+      set found [uplevel 1 [list flow_plain_QUERY {*}$args]]
+      if {[llength $found] == 0 && [lsearch -exact $args -quiet] < 0} {
+        lappend ::flow_unmatched "QUERY $args"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc $file} message]
+  foreach query $queries {
+    rename $query {}
+    rename flow_plain_$query $query
+  }
+  if {$failed} {
+    flow_fail "reading $file: $message"
+  }
+  foreach unmatched $::flow_unmatched {
+    puts "unmatched: $unmatched"
+  }
+  if {[llength $::flow_unmatched] > 0} {
+    flow_fail "[llength $::flow_unmatched] constraints in $file match nothing"
+  }
+}
+
+# Load a saved stage with its constraints and wire values
+proc read_stage {name} {
+  flow_step "reading $name"
+  read_kit_libs
+  read_db $::env(RESULTS)/$name.odb
+  read_checked_sdc $::env(SDC_FILE)
+  source $::env(KIT_DIR)/setRC.tcl
+  set_extraction_rules_file $::env(KIT_DIR)/rcx_patterns.rules
+  set_dont_use $::env(DONT_USE)
+}
+
+proc write_stage {name} {
+  flow_step "writing $name"
+  write_db $::env(RESULTS)/$name.odb
+  write_def $::env(RESULTS)/$name.def
+}
+
+# Stop on any endpoint, input or output the constraints leave untimed
+# Before the chains are stitched, scan inputs of flops have no net yet and
+# are let pass when unstitched is 1.
+proc check_constraints {report {unstitched 0}} {
+  check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock \
+    -loops -generated_clocks > $report
+  check_setup -verbose -unconstrained_endpoints > $report.endpoints
+  set channel [open $report]
+  set text {}
+  foreach line [split [read $channel] "\n"] {
+    # Notes of the timer on case analysis are no gaps in the constraints.
+    if {[regexp {^\[(INFO|WARNING) } $line]} {
+      puts $line
+    } elseif {[string trim $line] ne ""} {
+      lappend text $line
+    }
+  }
+  set text [join $text "\n"]
+  close $channel
+  set channel [open $report.endpoints]
+  set open_pins 0
+  set untimed {}
+  foreach line [split [read $channel] "\n"] {
+    set pin [string trim $line]
+    if {$pin eq "" || [string match "Warning:*" $pin] || [regexp {^\[(INFO|WARNING) } $pin]} {
+      continue
+    }
+    set iterm [[ord::get_db_block] findITerm $pin]
+    if {$unstitched && $iterm ne "NULL" && [[$iterm getMTerm] getName] eq "SI" &&
+        [$iterm getNet] eq "NULL"} {
+      incr open_pins
+      continue
+    }
+    lappend untimed $pin
+  }
+  close $channel
+  if {$text ne "" || [llength $untimed] > 0} {
+    puts $text
+    foreach pin [lrange $untimed 0 19] {
+      puts "untimed: $pin"
+    }
+    flow_fail "the constraints leave gaps, [llength $untimed] endpoints untimed (see $report)"
+  }
+  if {$open_pins > 0} {
+    flow_step "constraints complete but for $open_pins unstitched scan inputs"
+  } else {
+    flow_step "constraints complete"
+  }
+}
+
+proc block_macros {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
+
+# Stop on a macro outside the core, on another macro, turned or loose
+proc check_macros {orientations} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set macros [block_macros]
+  set faults 0
+  foreach macro $macros {
+    set name [$macro getName]
+    set box [$macro getBBox]
+    if {![$macro isPlaced]} {
+      puts "macro $name is not placed"
+      incr faults
+      continue
+    }
+    if {[lsearch -exact $orientations [$macro getOrient]] < 0} {
+      puts "macro $name stands in [$macro getOrient]"
+      incr faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "macro $name lies outside the core"
+      incr faults
+    }
+    if {[$macro getPlacementStatus] ne "FIRM" && [$macro getPlacementStatus] ne "LOCKED"} {
+      puts "macro $name is free to move ([$macro getPlacementStatus])"
+      incr faults
+    }
+  }
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    set a [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+      set b [[lindex $macros $j] getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] &&
+          [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        puts "macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"
+        incr faults
+      }
+    }
+  }
+  if {$faults > 0} {
+    flow_fail "$faults macro faults"
+  }
+  flow_step "[llength $macros] macros legal"
+}
+
+# Stop on a cell whose supply pin has no net, or on a broken grid
+proc check_supplies {nets args} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        if {$open < 10} {
+          puts "[$inst getName]/[[$iterm getMTerm] getName] has no supply"
+        }
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    flow_fail "$open supply pins are unconnected"
+  }
+  foreach net $nets {
+    if {[catch {check_power_grid -net $net {*}$args} message]} {
+      flow_fail "supply $net is not joined: $message"
+    }
+  }
+  flow_step "supplies [join $nets {, }] connected"
+}
+
+# Report the worst paths, the worst path of each group and each clock's
+# worst setup slack against its limit (clock name and slack in ps)
+proc report_placed_timing {report limits} {
+  estimate_parasitics -placement
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report
+  set worst [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] {
+    set clock [$path endpoint_clock]
+    set name [expr {$clock eq "NULL" || $clock eq "" ? "unclocked" : [get_name $clock]}]
+    set slack [expr {[$path slack] * 1e12}]
+    puts [format "timing: worst path of its group %s to %s, %.1f ps (%s)" \
+      [get_full_name [$path startpoint]] [get_full_name [$path endpoint]] $slack $name]
+    if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+      dict set worst $name $slack
+    }
+  }
+  dict for {name slack} $worst {
+    set verdict ""
+    if {[dict exists $limits $name]} {
+      set limit [dict get $limits $name]
+      set verdict [expr {$slack >= $limit ? ", within $limit ps" : ", MISSES $limit ps"}]
+    }
+    puts [format "timing: %s worst setup slack %.1f ps%s" $name $slack $verdict]
+  }
+  report_tns
+}
+
+proc design_utilization {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return [expr {$used / $core_area}]
+}

@@ -1,0 +1,45 @@
+# Top settings
+
+# floorplan
+set slice_master mahseer_slice
+set slice_gap 10.0
+set spine_width 60.0
+set site asap7sc7p5t
+set core_margin 2.16
+set macro_halo 1.0
+set macro_orientations {R0 MY}
+set macro_count 8
+set hold_band 0.0
+set tap_distance 25
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# pins
+set pin_layers_horizontal {M6}
+set pin_layers_vertical {M7}
+set north_pins {bus_in_* bus_clk bus_rst_n}
+set west_pins {desc0_* res0_* desc1_* res1_* desc2_* res2_* desc3_* res3_*}
+set east_pins {desc4_* res4_* desc5_* res5_* desc6_* res6_* desc7_* res7_*}
+set south_pins {bus_out_* apb_* pclk presetn pwr_* clk rst_n scan_* test_mode}
+
+# power grid
+set supply_nets {VDD VSS}
+set supply_pin_layer M9
+set bump_pitch 50.0
+set bump_size 16.0
+set mesh_strap 1.6
+set mesh_spacing 3.2
+
+# scan
+set scan_chains {32 33 34 35 36 37 38}
+set scan_in scan_in
+set scan_out scan_out
+set scan_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(.+)$}
+set synchronizer_pattern {sync}
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_layer M7
+set supply_top_layer M9
+set place_density 0.6
+set setup_limits {clk -42 bus_clk -48}
