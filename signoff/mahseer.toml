@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/mahseer/1_synth.v"
-def = "build/mahseer/5_place.def"
+def = "build/mahseer/3_3_place_detail.def"
 
 [[mode]]
 name = "func"

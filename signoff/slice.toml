@@ -3,7 +3,7 @@ design = "designs/slice.json"
 
 [files]
 synth = "build/slice/1_synth.v"
-def = "build/slice/5_place.def"
+def = "build/slice/3_3_place_detail.def"
 
 [[mode]]
 name = "func"
