@@ -21,6 +21,9 @@ CELL_LIBS := $(foreach vt,$(VT_FLAVOURS), \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+# Cell libraries of another corner (TT or FF), with the macros' only view
+corner_libs = $(subst _SS_,_$(1)_,$(CELL_LIBS)) $(MACRO_LIBS)
+
 MACROS := fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_256x32
 MACRO_LIBS := $(MACROS:%=$(LIB_DIR)/%.lib)
 TECH_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
@@ -55,14 +58,31 @@ SDC_INPUTS := $(wildcard constraints/*/*.sdc)
 L1_FANOUT ?=
 SLICE_PARAMETERS := $(if $(L1_FANOUT),L1_FANOUT=$(L1_FANOUT))
 
+
+.PHONY: function-check function-slice function-mahseer mahseer-early
 .PHONY: all check model check-scripts check-flow slice slice-ci slice-synth slice-floorplan slice-pdn slice-place \
   slice-check slice-check-placed slice-equivalence slice-early slice-size slice-abstract slice-picture \
-  mahseer mahseer-synth mahseer-place mahseer-picture clean-slice clean-mahseer FORCE
+  mahseer mahseer-synth mahseer-place mahseer-check mahseer-bumps mahseer-picture check-supplies \
+  clean-slice clean-mahseer FORCE
 
 all: slice
 
 # What CI runs
-check: slice-ci
+check: function-check slice-ci mahseer-early
+
+# Sign-off's function checks at both levels, each in a folder of its own
+FUNCTION_CHECKS ?= lock,design,bench
+function-check: function-slice function-mahseer
+
+function-slice:
+	signoff run signoff/slice.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/slice.function
+
+function-mahseer:
+	signoff run signoff/mahseer.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/mahseer.function
+
+# Early sign-off of the top on its synthesized netlist
+mahseer-early: $(TOP)/1_synth.v
+	signoff run signoff/mahseer.toml --early $(TOP)/1_synth.v
 
 model:
 	$(MAKE) -C model
@@ -184,9 +204,14 @@ slice-abstract: $(SLICE)/mahseer_slice.lef
 $(SLICE)/4_abstract.sum: $(SLICE)/3_3_place_detail.odb $(SDC_INPUTS) flow/common.tcl \
     flow/slice/abstract.tcl FORCE
 	$(call stamp)
-$(SLICE)/mahseer_slice.lef $(SLICE)/mahseer_slice_ss.lib &: $(SLICE)/4_abstract.sum
-	DESIGN_TOP=mahseer_slice SDC_FILE=constraints/slice/views.sdc \
-	  $(call layout,slice,abstract,4_abstract)
+$(SLICE)/mahseer_slice.lef $(SLICE)/mahseer_slice_ss.lib $(SLICE)/mahseer_slice_tt.lib \
+    $(SLICE)/mahseer_slice_ff.lib &: $(SLICE)/4_abstract.sum
+	DESIGN_TOP=mahseer_slice SDC_FILE=constraints/slice/views.sdc VIEW_CORNER=ss \
+	  $(call layout,slice,abstract,4_abstract_ss)
+	DESIGN_TOP=mahseer_slice SDC_FILE=constraints/slice/views.sdc VIEW_CORNER=tt \
+	  LIB_FILES="$(call corner_libs,TT)" $(call layout,slice,abstract,4_abstract_tt)
+	DESIGN_TOP=mahseer_slice SDC_FILE=constraints/slice/views.sdc VIEW_CORNER=ff \
+	  LIB_FILES="$(call corner_libs,FF)" $(call layout,slice,abstract,4_abstract_ff)
 
 # --- top ---
 
@@ -195,7 +220,7 @@ TOP_ENV := DESIGN_TOP=mahseer SDC_FILE=$(TOP_SDC) NETLIST=$(TOP)/1_synth.v \
   EXTRA_LEFS=$(SLICE)/mahseer_slice.lef EXTRA_LIBS=$(SLICE)/mahseer_slice_ss.lib
 SLICE_VIEWS := $(SLICE)/mahseer_slice.lef $(SLICE)/mahseer_slice_ss.lib
 
-mahseer: $(TOP)/3_3_place_detail.odb mahseer-picture mahseer-check
+mahseer: $(TOP)/3_3_place_detail.odb mahseer-picture mahseer-check mahseer-bumps check-supplies
 mahseer-synth: $(TOP)/1_synth.v
 mahseer-place: $(TOP)/3_3_place_detail.odb
 
@@ -217,23 +242,53 @@ $(TOP)/2_2_pdn.sum: $(TOP)/2_1_floorplan.odb flow/common.tcl flow/mahseer/settin
 $(TOP)/2_2_pdn.odb: $(TOP)/2_2_pdn.sum
 	$(TOP_ENV) $(call layout,mahseer,pdn,2_2_pdn)
 
-$(TOP)/3_1_place_global.sum: $(TOP)/2_2_pdn.odb $(SDC_INPUTS) flow/common.tcl \
+$(TOP)/2_3_scan_swap.sum: $(TOP)/2_2_pdn.odb flow/common.tcl flow/mahseer/settings.tcl \
+    flow/mahseer/scan_swap.tcl FORCE
+	$(call stamp,$(TOP_SDC))
+$(TOP)/2_3_scan_swap.odb: $(TOP)/2_3_scan_swap.sum
+	$(TOP_ENV) $(call layout,mahseer,scan_swap,2_3_scan_swap)
+
+$(TOP)/3_1_place_global.sum: $(TOP)/2_3_scan_swap.odb $(SDC_INPUTS) flow/common.tcl \
     flow/mahseer/settings.tcl flow/mahseer/place_global.tcl FORCE
 	$(call stamp,$(TOP_SDC))
 $(TOP)/3_1_place_global.odb: $(TOP)/3_1_place_global.sum
 	$(TOP_ENV) $(call layout,mahseer,place_global,3_1_place_global)
 
-$(TOP)/3_3_place_detail.sum: $(TOP)/3_1_place_global.odb $(SDC_INPUTS) flow/common.tcl \
+$(TOP)/3_2_scan_stitch.sum: $(TOP)/3_1_place_global.odb $(SDC_INPUTS) flow/common.tcl \
+    flow/mahseer/settings.tcl flow/mahseer/scan_stitch.tcl FORCE
+	$(call stamp,$(TOP_SDC))
+$(TOP)/3_2_scan_stitch.odb: $(TOP)/3_2_scan_stitch.sum
+	$(TOP_ENV) $(call layout,mahseer,scan_stitch,3_2_scan_stitch)
+
+$(TOP)/3_3_place_detail.sum: $(TOP)/3_2_scan_stitch.odb $(SDC_INPUTS) flow/common.tcl \
     flow/mahseer/settings.tcl flow/mahseer/place_detail.tcl FORCE
 	$(call stamp,$(TOP_SDC))
 $(TOP)/3_3_place_detail.odb: $(TOP)/3_3_place_detail.sum
 	$(TOP_ENV) $(call layout,mahseer,place_detail,3_3_place_detail)
 	tclsh scripts/slvt_share.tcl $(TOP)/3_3_place_detail.v 25
 
+# Floorplan, scan and supply targets of the placed top
 mahseer-check: $(TOP)/3_3_place_detail.odb
 	SETTINGS=flow/mahseer/settings.tcl DEF_FILE=$(TOP)/3_3_place_detail.def LEGAL=1 \
 	  EXTRA_LEFS=$(SLICE)/mahseer_slice.lef \
 	  $(CHECK_RUN) scripts/check_layout.tcl 2>&1 | tee $(TOP)/logs/check_layout.log
+	SETTINGS=flow/mahseer/settings.tcl DEF_FILE=$(TOP)/3_3_place_detail.def \
+	  EXTRA_LEFS=$(SLICE)/mahseer_slice.lef \
+	  $(CHECK_RUN) scripts/check_supplies.tcl 2>&1 | tee $(TOP)/logs/check_supplies.log
+
+# Bump feed points for the power analysis
+mahseer-bumps: $(TOP)/bump_sources.toml
+$(TOP)/bump_sources.toml: $(TOP)/3_3_place_detail.odb scripts/bump_sources.tcl
+	DEF_FILE=$(TOP)/3_3_place_detail.def OUTPUT=$@ EXTRA_LEFS=$(SLICE)/mahseer_slice.lef \
+	  $(CHECK_RUN) scripts/bump_sources.tcl 2>&1 | tee $(TOP)/logs/bump_sources.log
+
+# The supply check on its bad input, which needs the slice's outline
+check-supplies: $(SLICE)/mahseer_slice.lef
+	@echo "check-supplies: supplies of tests/cases/supplies_bad.def, which must fail"
+	@if SETTINGS=flow/mahseer/settings.tcl DEF_FILE=tests/cases/supplies_bad.def \
+	  EXTRA_LEFS=$(SLICE)/mahseer_slice.lef $(CHECK_RUN) scripts/check_supplies.tcl; then \
+	  echo "check-supplies: the supply check passed a switched slice on VDD"; exit 1; fi
+	@echo "check-supplies: 1 passed, 0 failed"
 
 # --- own checks ---
 
@@ -276,8 +331,8 @@ $(SLICE)/slice_placed.png: $(SLICE)/3_3_place_detail.odb flow/picture.tcl
 
 mahseer-picture: $(TOP)/mahseer_placed.png
 $(TOP)/mahseer_placed.png: $(TOP)/3_3_place_detail.odb flow/picture.tcl
-	DEF_FILE=$(TOP)/3_3_place_detail.def IMAGE=$@ EXTRA_LEFS=$(SLICE)/mahseer_slice.lef \
-	  $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(TOP)/logs/picture.log
+	DEF_FILE=$(TOP)/3_3_place_detail.def IMAGE=$@ IMAGE_WIDTH=2400 \
+	  EXTRA_LEFS=$(SLICE)/mahseer_slice.lef $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(TOP)/logs/picture.log
 
 clean-slice:
 	rm -rf $(SLICE)

@@ -55,6 +55,8 @@ proc read_checked_sdc {file} {
 }
 
 # Load a saved stage with its constraints and wire values
+# The constraints run at global level after the stage's settings, so a
+# setting must not share its name with a variable of the SDC files.
 proc read_stage {name} {
   flow_step "reading $name"
   read_kit_libs
@@ -227,6 +229,208 @@ proc report_placed_timing {report limits} {
     puts [format "timing: %s worst setup slack %.1f ps%s" $name $slack $verdict]
   }
   report_tns
+}
+
+# Swap each flop for its scan twin
+# The twin has more pins, so the master cannot be exchanged in place: a
+# new cell of the same name takes the old one's nets, so that registers
+# still pair by name with the RTL.
+proc swap_scan_flops {flop_pattern cell_form enable_name} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable_port [$block findBTerm $enable_name]
+  if {$enable_port eq "NULL"} {
+    flow_fail "no port $enable_name"
+  }
+  set enable [$enable_port getNet]
+  if {$enable eq "NULL"} {
+    set enable [odb::dbNet_create $block $enable_name]
+    $enable_port connect $enable
+  }
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp $flop_pattern [$master getName] -> size flavour]} {
+      continue
+    }
+    set scan_master [$db findMaster [format $cell_form $size $flavour]]
+    if {$scan_master eq "NULL"} {
+      flow_fail "no scan twin for [$master getName]"
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+      lappend nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $scan_master $name]
+    foreach {pin net} $nets {
+      [$scan_flop findITerm $pin] connect $net
+    }
+    [$scan_flop findITerm SE] connect $enable
+    incr swapped
+  }
+  global_connect
+  return $swapped
+}
+
+proc scan_output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Trace a clock pin through gates and buffers to its source
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set source [$driver getInst]
+    set next NULL
+    foreach pin {CLK A} {
+      set iterm [$source findITerm $pin]
+      if {$iterm ne "NULL"} {
+        set next [$iterm getNet]
+        break
+      }
+    }
+    if {$next eq "NULL"} {
+      return [$source getName]
+    }
+    set net $next
+  }
+  return [$net getName]
+}
+
+# Group the scan flops by clock and rail
+proc scan_groups {} {
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set rail [[$inst findITerm VDD] getNet]
+    dict lappend groups [list [clock_root $inst] [$rail getName]] $inst
+  }
+  return $groups
+}
+
+# Cut flops into bands of equal count by height, each band a list of
+# {inst x y} from south to north
+proc scan_bands {flops count} {
+  set sorted {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend sorted [list $inst $x $y]
+  }
+  set sorted [lsort -index 2 -integer $sorted]
+  set per_chain [expr {int(ceil(double([llength $sorted]) / $count))}]
+  set bands {}
+  for {set band 0} {$band < $count} {incr band} {
+    lappend bands [lrange $sorted [expr {$band * $per_chain}] [expr {($band + 1) * $per_chain - 1}]]
+  }
+  return $bands
+}
+
+# Snake through a band in an even number of lanes
+# Lanes cut the band across one axis (1 for x, 2 for y) and are walked
+# along the other, every second one backwards, so that the chain ends on
+# the side where it starts.
+proc snake_order {members across lane_width first} {
+  set along [expr {3 - $across}]
+  set coordinates [lsort -integer [lmap member $members {lindex $member $across}]]
+  set low [lindex $coordinates 0]
+  set high [lindex $coordinates end]
+  set lanes [expr {2 * max(1, round(($high - $low) / $lane_width / 2.0))}]
+  set step [expr {max(1.0, double($high - $low + 1) / $lanes)}]
+  set lane_members [lrepeat $lanes {}]
+  foreach member $members {
+    set lane [expr {min($lanes - 1, int(([lindex $member $across] - $low) / $step))}]
+    lset lane_members $lane [concat [lindex $lane_members $lane] [list $member]]
+  }
+  set back [expr {$first eq "-increasing" ? "-decreasing" : "-increasing"}]
+  set chain {}
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    set order [expr {$lane % 2 == 0 ? $first : $back}]
+    foreach member [lsort -index $along -integer $order [lindex $lane_members $lane]] {
+      lappend chain [lindex $member 0]
+    }
+  }
+  return $chain
+}
+
+# Keep synchronizers off the chain end
+proc keep_synchronizers_off_end {chain pattern} {
+  set last [expr {[llength $chain] - 1}]
+  for {set i $last} {$i >= 0} {incr i -1} {
+    if {![regexp $pattern [[lindex $chain $i] getName]]} {
+      break
+    }
+  }
+  if {$i < 0} {
+    flow_fail "a chain holds only synchronizers"
+  }
+  if {$i != $last} {
+    set end [lindex $chain $i]
+    set chain [lreplace $chain $i $i]
+    lappend chain $end
+  }
+  return $chain
+}
+
+# Join the flops' scan inputs behind a net and return the chain's last output
+proc join_chain {chain previous} {
+  foreach inst $chain {
+    [$inst findITerm SI] connect $previous
+    set previous [scan_output_net $inst QN]
+  }
+  return $previous
+}
+
+# Buffer the scan enable
+# The enable reaches every flop, so it gets a buffer tree from the limits
+# of slew and load, together with the other nets that break them. It is
+# held at 0 by case analysis, which repair passes over unless told.
+proc buffer_scan_enable {enable_name} {
+  repair_design -case_ports
+
+  # Count the enable's tree
+  set buffers 0
+  set depth 0
+  set sinks 0
+  set level [list [[[ord::get_db_block] findBTerm $enable_name] getNet]]
+  while {[llength $level] > 0} {
+    set next {}
+    foreach net $level {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          incr buffers
+          lappend next [[$inst findITerm Y] getNet]
+        } else {
+          incr sinks
+        }
+      }
+    }
+    if {[llength $next] > 0} {
+      incr depth
+    }
+    set level $next
+  }
+  flow_step "scan enable tree: $buffers buffers and inverters, $depth levels, $sinks pins"
 }
 
 proc design_utilization {} {

@@ -79,9 +79,103 @@ leaves after the 380 ps output budget). In the other ``clk`` came to
 slices 3 and 7, through six buffers on a long wire. Both went to the RTL's
 and the constraints' owners, and neither shows in the present RTL.
 
+Top scan chains and supplies
+----------------------------
+
+The top's own flops are now swapped for SDFH scan flops after the power
+grid (4,407 of them) and stitched after global placement into seven
+chains, one clock and the VDD rail each. The flops of each clock are cut
+into bands of equal count by height, and each chain snakes through its
+band in 10 um columns. The seven chain ports are held to the south edge
+under the spine, because their nets exist only after stitching and the
+pin placer had first put them at the die corners, 200 um from the first
+flops. The 64 flops of the reset synchronizers have an asynchronous reset
+and no scan twin, so they stay off the chains, as in the slice. The first
+stitch stopped on ``scan_out[0]``, because the flow's map of chains to
+clocks had the name of a variable that the constraints also set, and the
+constraints are read after the settings. The map is now
+``scan_clock_chains``.
+
+==============  ========  =====  ======================================
+Chain           Clock     Flops  Manhattan wire, flops and return (um)
+==============  ========  =====  ======================================
+32              clk       793    2,791 and 78
+33              clk       793    2,836 and 297
+34              clk       793    2,719 and 133
+35              clk       792    3,651 and 447
+36              bus_clk   577    2,397 and 257
+37              bus_clk   577    2,140 and 503
+38              pclk      82     269 and 9
+==============  ========  =====  ======================================
+
+The long returns come from chains that end far from the south edge: 33
+and 35 on the nine ``clamp_open`` flops beside each east slice, 180 um
+east of the spine, and 37 in the upper bus stage. The scan enable reaches 4,407 flops, two clock gates and the eight slices
+through 234 buffers and inverters in 26 levels, with at most 47 loads on
+a net.
+
+The east slices' supply pins now join VDD_SW and every other cell VDD.
+The power grid keeps the top's rails and M5 to M7 straps on VDD and VSS.
+Over each east slice a grid of its own lays M7 and M8 straps of VDD_SW and
+VSS, and the M9 straps over the east column are VDD_SW and VSS, with VDD
+and VSS over the west column and the spine. A pair of M8 straps, VDD and
+VSS, 1 um wide, runs along each channel between slice rows and along both
+margins across the whole die. It brings VDD to the always-on rows of the
+east column and joins VSS of both columns in metal. In the first channel
+east of the spine, the VDD strap has 18 vias down to M7 and the VSS strap
+nine vias up to the M9 straps::
+
+    flow: 4 slices on VDD, 4 on VDD_SW east of 250.56 um
+    flow: bumps on a 50 um pitch: 35 VDD, 28 VDD_SW, 63 VSS
+    [INFO PSM-0040] All shapes on net VDD_SW are connected.
+
+Three faults of the first grid were mended. The north margin's VDD strap
+came within the east slices' 1 um halo, lost its east half and was
+replaced by a 0.15 um repair strap, so the margin straps are now centred
+between the halos. The east M9 straps, trimmed at their last via, began at
+32.3 um, which left a VDD_SW bump of the bottom row (pad from 17 to 33 um)
+with a pin 0.7 um long. The grid is now built untrimmed, and every bump
+pin covers its whole 16 um pad. The M8 and M9 pairs were centred 0.8 um west of the bump
+columns and now sit on them. The grid's channel repair still adds a narrow
+VDD and VSS strap on M9 along the east margin, over always-on rows.
+
+The bump sites are written as five feed points a bump, on the strap under
+each pad, into ``build/mahseer/bump_sources.toml`` by
+``scripts/bump_sources.tcl``, in the form of the power analysis's sources.
+``scripts/check_supplies.tcl`` holds the placed top to the supply plan,
+and fails on ``tests/cases/supplies_bad.def``::
+
+    check_supplies: PASS slice_supplies: 8 slices on their nets, every strap reached
+    check_supplies: PASS east_clamps: 412 cells of u_clamp4, u_clamp5, u_clamp6, u_clamp7 on VDD rails
+    check_supplies: PASS bumps: 35 VDD, 28 VDD_SW, 63 VSS
+
+The worst ``clk`` path is still an engine hash path, now from
+``u_engine.lane_q[323]`` to ``u_engine.high_q[12]``, and its scan flops
+take 114 ps from clock to output and 34 ps of setup. The worst path of the
+path delay group is now ``rst_n`` into the reset bypass of ``u_clamp4``,
+48.8 ps inside its one-period bound. The figures below compare the top
+before and after this run.
+
+==========================  ======================  ======================
+Figure                      One supply, no chains   Chains and VDD_SW
+==========================  ======================  ======================
+cells after placement       24,823, SLVT 9.3%       25,760, SLVT 9.6%
+utilization                 79.6%                   79.7%
+clk worst setup slack       +61.5 ps                +13.1 ps
+bus_clk worst setup slack   +23.7 ps                +88.2 ps
+path delay group            +182.7 ps               +48.8 ps
+tightest routing spot       117%, 0.4% over 100%    116%, 0.4% over 100%
+global route wire length    1,043,520 um            1,086,845 um
+bumps (VDD, VDD_SW, VSS)    63, 0, 63               35, 28, 63
+==========================  ======================  ======================
+
+The limits are -42 ps on ``clk`` and -48 ps on ``bus_clk``. The flow from
+the top's floorplan through its checks took 80 s on 8 threads.
+
 Not done or not checked
 -----------------------
 
-The top has no scan chains yet, so its layout check fails on scan, and
-VDD_SW is not yet split from VDD over the east column. Hold was not timed,
-and no clock tree was built.
+Hold was not timed, no clock tree was built, and shift mode was not
+timed. The grid's static drop was not analysed, and no scan shift was
+simulated through the top's chains. The top's last netlist was not
+checked for equivalence with the RTL.

@@ -357,6 +357,16 @@ foreach k $scan_chains {
   if {[llength $clocks] != 1 || [llength $rails] != 1 || [lindex $rails 0] eq "none"} {
     lappend chain_faults "chain $k has clocks {$clocks} and rails {$rails}"
   }
+  if {[info exists scan_clock_chains]} {
+    dict for {clock chains} $scan_clock_chains {
+      if {[lsearch -exact $chains $k] >= 0 && $clocks ne $clock} {
+        lappend chain_faults "chain $k is on {$clocks}, not on $clock"
+      }
+    }
+  }
+  if {$length == 0} {
+    lappend chain_faults "chain $k holds no flop"
+  }
   if {$last ne "NULL" && [regexp $synchronizer_pattern [$last getName]]} {
     lappend chain_faults "chain $k ends on [$last getName]"
   }

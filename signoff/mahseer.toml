@@ -83,6 +83,12 @@ from = ["scan_en"]
 modes = ["shift"]
 reason = "the tester changes scan_en between shift and capture while the clocks are stopped"
 
+# The hardened slice, by its placed abstract until it is routed
+[[macro]]
+name = "mahseer_slice"
+lef = "build/slice/mahseer_slice.lef"
+lib = { slow = "build/slice/mahseer_slice_ss.lib", typical = "build/slice/mahseer_slice_tt.lib", fast = "build/slice/mahseer_slice_ff.lib" }
+
 [[macro]]
 name = "fakeram_256x128"
 

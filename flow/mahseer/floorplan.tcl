@@ -109,10 +109,25 @@ for {set index 0} {$index < 8} {incr index} {
   incr placed [llength $names]
 }
 set north [ports_matching $north_pins]
-set south [ports_matching $south_pins]
 set_io_pin_constraint -pin_names $north -region top:*
+
+# Keep the top's chain ports under the spine
+# Their nets are joined only after global placement, so the pin placer
+# would otherwise push them to the ends of the south edge.
+set chain_ports {}
+foreach k $scan_chains {
+  lappend chain_ports "$scan_in\[$k\]" "$scan_out\[$k\]"
+}
+set spine_low [expr {$edge_x + $slice_width}]
+set_io_pin_constraint -pin_names $chain_ports -region bottom:$spine_low-$east_x
+set south {}
+foreach name [ports_matching $south_pins] {
+  if {[lsearch -exact $chain_ports $name] < 0} {
+    lappend south $name
+  }
+}
 set_io_pin_constraint -pin_names $south -region bottom:*
-incr placed [expr {[llength $north] + [llength $south]}]
+incr placed [expr {[llength $north] + [llength $chain_ports] + [llength $south]}]
 set all [llength [ports_matching *]]
 if {$placed != $all} {
   flow_fail "[expr {$all - $placed}] ports have no edge"

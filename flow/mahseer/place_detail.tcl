@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/mahseer/settings.tcl
 
-read_stage 3_1_place_global
+read_stage 3_2_scan_stitch
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Repair and legalize

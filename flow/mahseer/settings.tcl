@@ -22,18 +22,27 @@ set east_pins {desc4_* res4_* desc5_* res5_* desc6_* res6_* desc7_* res7_*}
 set south_pins {bus_out_* apb_* pclk presetn pwr_* clk rst_n scan_* test_mode}
 
 # power grid
-set supply_nets {VDD VSS}
+set supply_nets {VDD VSS VDD_SW}
+set switched_slices {u_slice4 u_slice5 u_slice6 u_slice7}
+set switched_units {u_clamp4 u_clamp5 u_clamp6 u_clamp7}
 set supply_pin_layer M9
 set bump_pitch 50.0
 set bump_size 16.0
 set mesh_strap 1.6
 set mesh_spacing 3.2
+set channel_strap 1.0
+set channel_spacing 1.0
 
 # scan
 set scan_chains {32 33 34 35 36 37 38}
+set scan_clock_chains {clk {32 33 34 35} bus_clk {36 37} pclk {38}}
+set scan_enable scan_en
 set scan_in scan_in
 set scan_out scan_out
 set scan_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(.+)$}
+set scan_cell_form SDFHx%s_ASAP7_75t_%s
+set scan_lane_width 10.0
+set scan_port_buffer BUFx2_ASAP7_75t_R
 set synchronizer_pattern {sync}
 
 # placement
