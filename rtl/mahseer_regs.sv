@@ -247,6 +247,10 @@ module mahseer_regs
       if (selected[SELECT_CMD] && (status_busy || !opcode_known)) begin
         refused = 1'b1;
       end
+      // Refuse a reload from slice 0 while its own tables are invalid.
+      if (selected[SELECT_CMD] && access_wdata[3:0] == CMD_RELOAD && !tables_valid[0]) begin
+        refused = 1'b1;
+      end
       if (selected[SELECT_LOOKUP_EN] && (access_wdata[7:0] & ~tables_valid) != 8'h00) begin
         refused = 1'b1;
       end
