@@ -51,7 +51,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_clk",
+      "+test=reset_bus",
+      "+test=reset_apb",
+      "+test=relocation",
+      "+test=swap",
+      "+test=reload",
+      "+test=power",
+      "+test=power_loss",
+      "+test=apb_errors",
+      "+test=replace"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,2290 @@
+// Mahseer-GPL top-level testbench
+
+`timescale 1ns/1ps
+
+module mahseer_tb;
+  import mahseer_ref::*;
+
+  localparam int SLICES = 8;
+  localparam real BUS_PERIOD = 0.952;
+  localparam int FRAME_CYCLES = 256;
+  localparam int SETTLE_CYCLES = 40;
+  localparam real LOOKUP_GOAL = 595.24;
+
+  // Clocks
+  real pclk_period = 10.0;
+  real clk_high = 0.416;
+  real clk_low = 0.417;
+  logic clk = 1'b0;
+  logic bus_clk = 1'b0;
+  logic pclk = 1'b0;
+  bit pclk_align_request = 0;
+  bit pclk_align_parity = 0;
+  longint cycle = 0;
+
+  always begin
+    #(clk_low);
+    clk = 1'b1;
+    #(clk_high);
+    clk = 1'b0;
+  end
+
+  always begin
+    #(BUS_PERIOD / 2);
+    bus_clk = ~bus_clk;
+  end
+
+  // Stretching one low phase puts the next rising pclk edge 0.2 ns after a clk edge of the chosen parity.
+  always begin
+    #(pclk_period / 2);
+    pclk = 1'b1;
+    #(pclk_period / 2);
+    pclk = 1'b0;
+    if (pclk_align_request) begin
+      do
+        @(posedge clk);
+      while (cycle[0] != pclk_align_parity);
+      #(0.2);
+      pclk_align_request = 0;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Design ports
+  logic rst_n = 1'b0;
+  logic bus_rst_n = 1'b0;
+  logic presetn = 1'b0;
+
+  logic         desc_valid[SLICES];
+  logic         desc_ready[SLICES];
+  logic [23:0]  desc_seg_id[SLICES];
+  logic [127:0] desc_src_addr[SLICES];
+  logic [127:0] desc_dst_addr[SLICES];
+  logic [7:0]   desc_proto[SLICES];
+  logic [15:0]  desc_dport[SLICES];
+  logic [11:0]  desc_tag[SLICES];
+  logic         res_valid[SLICES];
+  logic [11:0]  res_tag[SLICES];
+  logic [15:0]  res_src_group[SLICES];
+  logic [15:0]  res_dst_group[SLICES];
+  logic [14:0]  res_action[SLICES];
+
+  logic         bus_in_valid = 1'b0;
+  logic [575:0] bus_in_data = '0;
+  logic         bus_out_valid;
+  logic [575:0] bus_out_data;
+  bit           bus_feed = 0;
+
+  logic         apb_sel = 1'b0;
+  logic         apb_enable = 1'b0;
+  logic         apb_write = 1'b0;
+  logic [11:0]  apb_addr = '0;
+  logic [31:0]  apb_wdata = '0;
+  logic [31:0]  apb_rdata;
+  logic         apb_ready;
+  logic         apb_slverr;
+
+  logic         pwr_sw_on;
+  logic         pwr_sw_good = 1'b0;
+  logic [38:0]  scan_out;
+
+  initial
+    for (int s = 0; s < SLICES; s++) begin
+      desc_valid[s] = 1'b0;
+      desc_seg_id[s] = '0;
+      desc_src_addr[s] = '0;
+      desc_dst_addr[s] = '0;
+      desc_proto[s] = '0;
+      desc_dport[s] = '0;
+      desc_tag[s] = '0;
+    end
+
+`define SLICE_PORTS(n) \
+    .desc``n``_valid(desc_valid[n]), \
+    .desc``n``_ready(desc_ready[n]), \
+    .desc``n``_seg_id(desc_seg_id[n]), \
+    .desc``n``_src_addr(desc_src_addr[n]), \
+    .desc``n``_dst_addr(desc_dst_addr[n]), \
+    .desc``n``_proto(desc_proto[n]), \
+    .desc``n``_dport(desc_dport[n]), \
+    .desc``n``_tag(desc_tag[n]), \
+    .res``n``_valid(res_valid[n]), \
+    .res``n``_tag(res_tag[n]), \
+    .res``n``_src_group(res_src_group[n]), \
+    .res``n``_dst_group(res_dst_group[n]), \
+    .res``n``_action(res_action[n]),
+
+  mahseer dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    `SLICE_PORTS(0)
+    `SLICE_PORTS(1)
+    `SLICE_PORTS(2)
+    `SLICE_PORTS(3)
+    `SLICE_PORTS(4)
+    `SLICE_PORTS(5)
+    `SLICE_PORTS(6)
+    `SLICE_PORTS(7)
+    .bus_clk(bus_clk),
+    .bus_rst_n(bus_rst_n),
+    .bus_in_valid(bus_in_valid),
+    .bus_in_data(bus_in_data),
+    .bus_out_valid(bus_out_valid),
+    .bus_out_data(bus_out_data),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_sel(apb_sel),
+    .apb_enable(apb_enable),
+    .apb_write(apb_write),
+    .apb_addr(apb_addr),
+    .apb_wdata(apb_wdata),
+    .apb_rdata(apb_rdata),
+    .apb_ready(apb_ready),
+    .apb_slverr(apb_slverr),
+    .pwr_sw_on(pwr_sw_on),
+    .pwr_sw_good(pwr_sw_good),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(39'h0),
+    .scan_out(scan_out)
+  );
+
+`undef SLICE_PORTS
+
+  // Failures and progress
+  int failures = 0;
+  string test_name = "workload";
+
+  function automatic void fail(string text);
+    if (failures >= 20)
+      return;
+    failures++;
+    $display("BENCH FAIL: %s (cycle %0d)", text, cycle);
+    if (failures == 20) begin
+      $display("BENCH FAIL: stopping after %0d failures", failures);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("[cycle %0d] %s", cycle, text);
+  endfunction
+
+  function automatic void collect_model_errors();
+    while (errors.size() > 0)
+      fail(errors.pop_front());
+  endfunction
+
+  // Expected register state
+  bit [7:0]   lookup_en_state = 8'h00;
+  bit [7:0]   update_en_state = 8'h0F;
+  bit [7:0]   hold_state = 8'hF0;
+  bit [7:0]   clamp_state = 8'hF0;
+  bit [7:0]   tables_valid_state = 8'h00;
+  bit         power_good_state = 0;
+  bit [255:0] operand_state = '0;
+  bit [7:0]   serving = 8'h00;
+  bit [7:0]   clamp_closed = 8'hF0;
+  longint     settle_until = 0;
+
+  // Relax the serving checks while a register write is on its way
+  function automatic void register_change_begins();
+    settle_until = 64'h7FFF_FFFF_FFFF_FFFF;
+  endfunction
+
+  // Slices that take update writes
+  function automatic bit [7:0] receiving();
+    bit [7:0] mask = update_en_state & ~hold_state;
+    if (!power_good_state)
+      mask &= 8'h0F;
+    return mask | 8'h01;
+  endfunction
+
+  // Descriptor streams
+  bit           feed[SLICES];
+  bit           watch[SLICES];
+  descriptor_t  driven[SLICES];
+  longint       last_ready[SLICES];
+  longint       stream_start[SLICES];
+  longint       stream_end[SLICES];
+  longint       last_gap[SLICES];
+  longint       gap_log[SLICES][$];
+  longint       accepted[SLICES];
+  longint       window_accepts[SLICES];
+  expectation_t pending[SLICES][$];
+  bit [11:0]    next_tag[SLICES];
+  longint       measure_start = -1;
+  longint       measure_end = -1;
+  int           fixed_latency = -1;
+  int           slot_parity = -1;
+  longint       results_checked = 0;
+
+  initial
+    for (int s = 0; s < SLICES; s++) begin
+      feed[s] = 0;
+      watch[s] = 0;
+      last_ready[s] = -10;
+      stream_start[s] = -1;
+      stream_end[s] = -1;
+      last_gap[s] = -1;
+      accepted[s] = 0;
+      window_accepts[s] = 0;
+      next_tag[s] = 12'(s * 512);
+    end
+
+  // Key pools
+  endpoint_key_t endpoint_pool[$];
+  descriptor_t   recipes[$];
+  bit [23:0]     segments[$];
+  int            miss_percent = 10;
+  int            recipe_percent = 50;
+
+  function automatic bit [127:0] random_address();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic descriptor_t make_descriptor(int s);
+    descriptor_t desc;
+    if ($urandom_range(99) < recipe_percent && recipes.size() > 0) begin
+      desc = recipes[$urandom_range(recipes.size() - 1)];
+    end else begin
+      endpoint_key_t source;
+      endpoint_key_t destination;
+      if (endpoint_pool.size() == 0 || $urandom_range(99) < miss_percent)
+        source = {segments.size() > 0 ? segments[$urandom_range(segments.size() - 1)] : 24'h0, random_address()};
+      else
+        source = endpoint_pool[$urandom_range(endpoint_pool.size() - 1)];
+      if (endpoint_pool.size() == 0 || $urandom_range(99) < miss_percent)
+        destination = {source[151:128], random_address()};
+      else
+        destination = endpoint_pool[$urandom_range(endpoint_pool.size() - 1)];
+      desc.seg_id = source[151:128];
+      desc.src_addr = source[127:0];
+      desc.dst_addr = destination[127:0];
+      desc.proto = $urandom_range(3) == 0 ? 8'($urandom) : ($urandom_range(1) ? 8'd6 : 8'd17);
+      desc.dport = 16'($urandom);
+    end
+    desc.tag = next_tag[s];
+    next_tag[s]++;
+    return desc;
+  endfunction
+
+  // Cycles in which a command may take slots, and the slices it reaches
+  typedef struct {
+    longint   start;
+    longint   finish;
+    bit [7:0] reach;
+  } window_t;
+
+  window_t windows[$];
+
+  function automatic bit gap_expected(int s, longint gap_cycle);
+    foreach (windows[i])
+      if (windows[i].reach[s] && windows[i].start <= gap_cycle &&
+          (windows[i].finish < 0 || gap_cycle <= windows[i].finish))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void start_stream(int s);
+    watch[s] = 1;
+    stream_start[s] = -1;
+    last_gap[s] = -1;
+  endfunction
+
+  function automatic void stop_stream(int s);
+    if (watch[s])
+      stream_end[s] = cycle;
+    watch[s] = 0;
+  endfunction
+
+  // Recompute which slices serve after a register change, and watch the fed ones
+  function automatic void refresh_serving();
+    bit [7:0] east_off = power_good_state ? clamp_state & 8'hF0 : 8'hF0;
+    bit [7:0] next = lookup_en_state & tables_valid_state & ~hold_state & ~east_off;
+    if (next != serving || east_off != clamp_closed || settle_until > cycle + SETTLE_CYCLES)
+      settle_until = cycle + SETTLE_CYCLES;
+    serving = next;
+    clamp_closed = east_off;
+    for (int s = 0; s < SLICES; s++) begin
+      if (!serving[s])
+        stop_stream(s);
+      else if (!watch[s] && feed[s])
+        start_stream(s);
+    end
+  endfunction
+
+  function automatic bit continuous(int s, longint from, longint to);
+    if (stream_start[s] < 0 || stream_start[s] >= from)
+      return 0;
+    return watch[s] || stream_end[s] > to;
+  endfunction
+
+  function automatic void count_gaps(int s, longint from, longint to, output int count, output longint first,
+                                     output longint last);
+    count = 0;
+    first = -1;
+    last = -1;
+    foreach (gap_log[s][i])
+      if (gap_log[s][i] >= from && gap_log[s][i] <= to) begin
+        if (count == 0)
+          first = gap_log[s][i];
+        last = gap_log[s][i];
+        count++;
+      end
+  endfunction
+
+  function automatic string descriptor_text(descriptor_t desc);
+    return $sformatf("tag 0x%03h seg 0x%06h src 0x%032h dst 0x%032h proto %0d dport %0d",
+                     desc.tag, desc.seg_id, desc.src_addr, desc.dst_addr, desc.proto, desc.dport);
+  endfunction
+
+  // Drop every result owed by the given slices, as a reset or power loss does
+  function automatic void forgive(bit [7:0] mask);
+    for (int s = 0; s < SLICES; s++)
+      if (mask[s])
+        foreach (pending[s][i])
+          pending[s][i].optional = 1;
+  endfunction
+
+  // One clk edge of one slice; returns 1 when a new descriptor is to be presented
+  function automatic bit slice_edge(int s);
+    bit fresh = 0;
+    bit ready = desc_ready[s];
+
+    // Accept
+    if (desc_valid[s] && ready) begin
+      expectation_t item;
+      item.desc = driven[s];
+      item.accept_cycle = cycle;
+      item.optional = 0;
+      predict(item);
+      pending[s].push_back(item);
+      accepted[s]++;
+      if (cycle >= measure_start && cycle < measure_end)
+        window_accepts[s]++;
+      if (!serving[s] && cycle > settle_until)
+        fail($sformatf("slice %0d accepted a descriptor while it should not serve", s));
+      driven[s] = make_descriptor(s);
+      fresh = 1;
+    end
+
+    // Slot pattern, update slots and the frame rule
+    if (ready) begin
+      if (last_ready[s] == cycle - 1)
+        fail($sformatf("slice %0d ready in two consecutive cycles", s));
+      if (slot_parity < 0)
+        slot_parity = int'(cycle[0]);
+      else if (int'(cycle[0]) != slot_parity)
+        fail($sformatf("slice %0d ready in a cycle of the other slot phase", s));
+      if (watch[s] && desc_valid[s]) begin
+        if (stream_start[s] < 0)
+          stream_start[s] = cycle;
+        else
+          for (longint gap = last_ready[s] + 2; gap < cycle; gap += 2) begin
+            gap_log[s].push_back(gap);
+            if (gap_log[s].size() > 512)
+              void'(gap_log[s].pop_front());
+            if (last_gap[s] >= 0 && gap - last_gap[s] < FRAME_CYCLES)
+              fail($sformatf("slice %0d lost slots at cycles %0d and %0d, two update slots within 128 slots",
+                             s, last_gap[s], gap));
+            if (!gap_expected(s, gap))
+              fail($sformatf("slice %0d lost the slot at cycle %0d while no command reached it", s, gap));
+            last_gap[s] = gap;
+          end
+      end
+      last_ready[s] = cycle;
+    end else if (watch[s] && stream_start[s] >= 0 && cycle - last_ready[s] == 2 * FRAME_CYCLES)
+      fail($sformatf("slice %0d has not been ready for 128 slots", s));
+
+    // Results
+    if (res_valid[s])
+      check_result(s);
+    while (pending[s].size() > 0 && cycle - pending[s][0].accept_cycle > LATENCY_LIMIT) begin
+      expectation_t lost = pending[s].pop_front();
+      if (!lost.optional)
+        fail($sformatf("slice %0d gave no result for %s accepted at cycle %0d", s,
+                       descriptor_text(lost.desc), lost.accept_cycle));
+    end
+
+    // Closed clamps drive every output to 0
+    if (clamp_closed[s] && cycle > settle_until &&
+        (ready || res_valid[s] || res_tag[s] != 0 || res_src_group[s] != 0 || res_dst_group[s] != 0 ||
+         res_action[s] != 0))
+      fail($sformatf("slice %0d drives an output while its clamp is closed", s));
+    else if (!serving[s] && ready && cycle > settle_until)
+      fail($sformatf("slice %0d ready while it should not serve", s));
+    return fresh;
+  endfunction
+
+  // Check one result against the outcomes predicted at acceptance
+  function automatic void check_result(int s);
+    expectation_t item;
+    int latency;
+    int matched = 0;
+    while (pending[s].size() > 0 && pending[s][0].optional && fixed_latency > 0 &&
+           cycle - pending[s][0].accept_cycle > fixed_latency)
+      void'(pending[s].pop_front());
+    if (pending[s].size() == 0) begin
+      fail($sformatf("slice %0d gave a result (tag 0x%03h) for no accepted descriptor", s, res_tag[s]));
+      return;
+    end
+    item = pending[s].pop_front();
+    latency = int'(cycle - item.accept_cycle);
+    if (fixed_latency < 0) begin
+      fixed_latency = latency;
+      note($sformatf("latency %0d cycles", latency));
+    end else if (latency != fixed_latency)
+      fail($sformatf("slice %0d result of tag 0x%03h came after %0d cycles, others after %0d",
+                     s, item.desc.tag, latency, fixed_latency));
+    if (latency > LATENCY_LIMIT)
+      fail($sformatf("slice %0d latency %0d cycles exceeds %0d", s, latency, LATENCY_LIMIT));
+    if (res_tag[s] != item.desc.tag) begin
+      fail($sformatf("slice %0d returned tag 0x%03h, expected 0x%03h", s, res_tag[s], item.desc.tag));
+      return;
+    end
+    for (int world = 0; world < item.worlds; world++)
+      if (item.outcome[world].src_group == res_src_group[s] && item.outcome[world].dst_group == res_dst_group[s] &&
+          item.outcome[world].action == res_action[s])
+        matched |= 1 << world;
+    results_checked++;
+    if (matched == 0) begin
+      string expected = "";
+      for (int world = 0; world < item.worlds; world++)
+        expected = {expected, $sformatf(" (0x%04h 0x%04h 0x%04h)", item.outcome[world].src_group,
+                                        item.outcome[world].dst_group, item.outcome[world].action)};
+      fail($sformatf("slice %0d %s accepted at cycle %0d: got groups 0x%04h 0x%04h action 0x%04h, expected%s",
+                     s, descriptor_text(item.desc), item.accept_cycle, res_src_group[s], res_dst_group[s],
+                     res_action[s], expected));
+      return;
+    end
+    observe(s, item, matched);
+    collect_model_errors();
+  endfunction
+
+  // Check the update slots of a finished change against what descriptors saw
+  function automatic void check_change(int id);
+    change_t item = changes[id];
+    for (int s = 0; s < SLICES; s++) begin
+      int count;
+      longint first;
+      longint last;
+      if (!item.final_variant || !item.reach[s] || !continuous(s, item.open_cycle, item.close_cycle))
+        continue;
+      count_gaps(s, item.open_cycle, item.close_cycle, count, first, last);
+      if (count == 0) begin
+        fail($sformatf("slice %0d lost no slot for %s", s, change_text(id)));
+        continue;
+      end
+      foreach (observations[i]) begin
+        observation_t seen = observations[i];
+        if (seen.change_id != id || seen.slice != s)
+          continue;
+        if (!seen.variant && seen.accept_cycle > last)
+          fail($sformatf("slice %0d descriptor accepted at cycle %0d, after the last update slot %0d, missed %s",
+                         s, seen.accept_cycle, last, change_text(id)));
+        if (seen.variant && seen.accept_cycle < first)
+          fail($sformatf("slice %0d descriptor accepted at cycle %0d, before the first update slot %0d, saw %s",
+                         s, seen.accept_cycle, first, change_text(id)));
+      end
+    end
+    forget_change(id);
+  endfunction
+
+  // Check at the rising edge, drive at the falling edge
+  bit fresh[SLICES];
+
+  always @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++)
+      if (slice_edge(s))
+        fresh[s] = 1;
+    while (retired.size() > 0 && changes[retired[0]].close_cycle + SETTLE_CYCLES < cycle)
+      check_change(retired.pop_front());
+    while (windows.size() > 1 && windows[0].finish >= 0 && windows[0].finish + 2 * FRAME_CYCLES < cycle)
+      void'(windows.pop_front());
+  end
+
+  always @(negedge clk)
+    for (int s = 0; s < SLICES; s++) begin
+      if (fresh[s]) begin
+        desc_seg_id[s] = driven[s].seg_id;
+        desc_src_addr[s] = driven[s].src_addr;
+        desc_dst_addr[s] = driven[s].dst_addr;
+        desc_proto[s] = driven[s].proto;
+        desc_dport[s] = driven[s].dport;
+        desc_tag[s] = driven[s].tag;
+        fresh[s] = 0;
+      end
+      desc_valid[s] = feed[s];
+    end
+
+  // Buffer bus
+  typedef struct {
+    bit [575:0] data;
+    longint     due;
+    bit         optional;
+  } bus_word_t;
+
+  longint     bus_cycle = 0;
+  bus_word_t  bus_expected[$];
+  bit [575:0] bus_last_out = '0;
+  bit         bus_out_seen = 0;
+  int         bus_ignore = 0;
+  int         bus_reset_edges = 0;
+  longint     bus_words = 0;
+  bit [15:0]  spread[256];
+
+  initial
+    for (int value = 0; value < 256; value++)
+      for (int i = 0; i < 8; i++) begin
+        spread[value][2*i] = value[i];
+        spread[value][2*i + 1] = !value[i];
+      end
+
+  // Flip exactly one bit of every pair, so each word flips half its bits
+  function automatic bit [575:0] half_toggle(bit [575:0] word);
+    bit [575:0] flips;
+    for (int lane = 0; lane < 36; lane++)
+      flips[16*lane +: 16] = spread[8'($urandom)];
+    return word ^ flips;
+  endfunction
+
+  // Check the output word, then take the input word
+  function automatic void bus_edge();
+    while (bus_expected.size() > 0 && bus_expected[0].due < bus_cycle) begin
+      if (!bus_expected[0].optional)
+        fail($sformatf("bus word due at bus edge %0d did not leave", bus_expected[0].due));
+      void'(bus_expected.pop_front());
+    end
+    if (bus_out_valid) begin
+      if (!bus_rst_n && bus_reset_edges >= 2)
+        fail("bus_out_valid while bus_rst_n is held");
+      else if (bus_expected.size() == 0 || bus_expected[0].due != bus_cycle)
+        fail("bus word left that was not expected");
+      else begin
+        if (bus_out_data != bus_expected[0].data)
+          fail("bus word left with other data than it entered");
+        void'(bus_expected.pop_front());
+      end
+      bus_last_out = bus_out_data;
+      bus_out_seen = 1;
+    end else begin
+      // A word in flight may still load the output register at the edge that clears its valid bit
+      if (bus_out_seen && bus_out_data != bus_last_out && !(!bus_rst_n && bus_reset_edges <= 1))
+        fail("bus_out_data changed while bus_out_valid is 0");
+      bus_last_out = bus_out_data;
+      if (bus_expected.size() > 0 && bus_expected[0].due == bus_cycle && !bus_expected[0].optional)
+        fail($sformatf("bus word due at bus edge %0d did not leave", bus_cycle));
+    end
+    if (!bus_rst_n)
+      bus_reset_edges++;
+    if (bus_in_valid && bus_rst_n && bus_ignore == 0) begin
+      bus_word_t word;
+      word.data = bus_in_data;
+      word.due = bus_cycle + 2;
+      word.optional = 0;
+      bus_expected.push_back(word);
+      bus_words++;
+    end
+    if (bus_rst_n && bus_ignore > 0)
+      bus_ignore--;
+  endfunction
+
+  always @(posedge bus_clk) begin
+    bus_edge();
+    bus_cycle <= bus_cycle + 1;
+    bus_in_valid <= bus_feed;
+    if (bus_feed)
+      bus_in_data <= half_toggle(bus_in_data);
+  end
+
+  always @(negedge bus_rst_n) begin
+    foreach (bus_expected[i])
+      bus_expected[i].optional = 1;
+    bus_reset_edges = 0;
+  end
+
+  // The synchronizer drops the words of the two edges after release
+  always @(posedge bus_rst_n)
+    bus_ignore = 2;
+
+  // Board regulator
+  bit regulator_trip = 0;
+
+  always begin
+    #(20.0);
+    if (!pwr_sw_on || regulator_trip)
+      pwr_sw_good = 1'b0;
+    else if (!pwr_sw_good) begin
+      #(200.0);
+      if (pwr_sw_on && !regulator_trip)
+        pwr_sw_good = 1'b1;
+    end
+  end
+
+  // APB master, one process serving every request in order
+  typedef struct {
+    bit        write;
+    bit [11:0] addr;
+    bit [31:0] wdata;
+  } apb_request_t;
+
+  apb_request_t apb_queue[$];
+  int apb_posted = 0;
+  int apb_served = 0;
+  event apb_posted_event;
+  event apb_served_event;
+  bit [31:0] apb_answer_data;
+  bit apb_answer_error;
+  bit apb_answer_aborted;
+  int apb_wait_limit = 64;
+
+  initial begin
+    bit back_to_back = 0;
+    forever begin
+      apb_request_t request;
+      int waited;
+      if (apb_queue.size() == 0)
+        @(apb_posted_event);
+      request = apb_queue.pop_front();
+      waited = 0;
+      if (!back_to_back)
+        @(posedge pclk);
+      apb_sel <= 1'b1;
+      apb_enable <= 1'b0;
+      apb_write <= request.write;
+      apb_addr <= request.addr;
+      apb_wdata <= request.wdata;
+      @(posedge pclk);
+      apb_enable <= 1'b1;
+      apb_answer_data = '0;
+      apb_answer_error = 0;
+      apb_answer_aborted = 0;
+      forever begin
+        @(posedge pclk);
+        if (!presetn) begin
+          apb_answer_aborted = 1;
+          break;
+        end
+        if (apb_ready) begin
+          apb_answer_data = apb_rdata;
+          apb_answer_error = apb_slverr;
+          break;
+        end
+        waited++;
+        if (waited > apb_wait_limit) begin
+          fail($sformatf("APB access to 0x%03h did not complete", request.addr));
+          apb_answer_aborted = 1;
+          break;
+        end
+      end
+      apb_sel <= 1'b0;
+      apb_enable <= 1'b0;
+      apb_served++;
+      ->apb_served_event;
+      #0;
+      back_to_back = apb_queue.size() > 0 && !apb_answer_aborted;
+    end
+  end
+
+  task automatic apb_transfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                              output bit [31:0] rdata, output bit error);
+    apb_request_t request;
+    int ticket = apb_posted;
+    request.write = write;
+    request.addr = addr;
+    request.wdata = wdata;
+    apb_posted++;
+    apb_queue.push_back(request);
+    ->apb_posted_event;
+    while (apb_served <= ticket)
+      @(apb_served_event);
+    rdata = apb_answer_data;
+    error = apb_answer_error;
+  endtask
+
+  task automatic reg_read(input bit [11:0] addr, output bit [31:0] data);
+    bit error;
+    apb_transfer(0, addr, 32'h0, data, error);
+    if (error)
+      fail($sformatf("read of 0x%03h completed with slverr", addr));
+  endtask
+
+  task automatic reg_write(input bit [11:0] addr, input bit [31:0] data);
+    bit [31:0] unused;
+    bit error;
+    apb_transfer(1, addr, data, unused, error);
+    if (error)
+      fail($sformatf("write of 0x%08h to 0x%03h completed with slverr", data, addr));
+  endtask
+
+  task automatic reg_expect(input bit [11:0] addr, input bit [31:0] expected, input string name);
+    bit [31:0] data;
+    reg_read(addr, data);
+    if (data != expected)
+      fail($sformatf("%s reads 0x%08h, expected 0x%08h", name, data, expected));
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  // Command in flight
+  typedef struct {
+    bit         valid;
+    command_t   cmd;
+    int         change_id;
+    bit [151:0] key;
+    bit [15:0]  value;
+    bit [7:0]   targets;
+    int         buckets_before;
+    bit         was_present;
+  } flight_t;
+
+  flight_t   flight;
+  status_t   last_status;
+  bit [31:0] last_result[12];
+  int        command_count = 0;
+
+  function automatic bit [7:0] command_reach(command_t cmd);
+    case (cmd.opcode)
+      OP_EP_FIND, OP_CT_FIND, OP_READ:
+        return 8'h01;
+      OP_RELOAD:
+        return 8'h01 | (cmd.mask & receiving());
+      default:
+        return receiving();
+    endcase
+  endfunction
+
+  function automatic string command_text(command_t cmd);
+    return $sformatf("command %0d (mask 0x%02h index %0d table %0d)", cmd.opcode, cmd.mask, cmd.index,
+                     cmd.table_code);
+  endfunction
+
+  // Open the change a command may make, before its CMD write
+  function automatic void open_command(command_t cmd);
+    window_t window;
+    int tbl = cmd.opcode inside {OP_CT_INSERT, OP_CT_DELETE, OP_CT_FIND} ? CONTRACT : ENDPOINT;
+    window.start = cycle;
+    window.finish = -1;
+    window.reach = command_reach(cmd);
+    windows.push_back(window);
+    flight.valid = 1;
+    flight.cmd = cmd;
+    flight.change_id = 0;
+    flight.targets = cmd.mask & receiving() & 8'hFE;
+    if (tbl == ENDPOINT) begin
+      flight.key = {cmd.operand[151:128], cmd.operand[127:0]};
+      flight.value = cmd.operand[175:160];
+    end else begin
+      flight.key = {104'h0, cmd.operand[47:32], cmd.operand[31:0]};
+      flight.value = {1'b0, cmd.operand[78:64]};
+    end
+    flight.was_present = present(tbl, flight.key);
+    flight.buckets_before = placement_known[tbl] ? buckets_holding(tbl, flight.key) : 1;
+    case (cmd.opcode)
+      OP_EP_INSERT, OP_CT_INSERT:
+        flight.change_id = open_change(tbl == ENDPOINT ? CHANGE_ENDPOINT : CHANGE_CONTRACT, flight.key, 1,
+                                       flight.value, cycle, window.reach);
+      OP_EP_DELETE, OP_CT_DELETE:
+        if (flight.was_present)
+          flight.change_id = open_change(tbl == ENDPOINT ? CHANGE_ENDPOINT : CHANGE_CONTRACT, flight.key, 0, 0,
+                                         cycle, window.reach);
+      OP_SWAP:
+        flight.change_id = open_change(CHANGE_COPY, '0, 1, 0, cycle, window.reach);
+      default:
+        ;
+    endcase
+    command_count++;
+  endfunction
+
+  // Check a finished command against the model and the slots it took
+  function automatic void close_command();
+    int writes = -1;
+    int slice0_accesses = -1;
+    int tbl = flight.cmd.opcode inside {OP_CT_INSERT, OP_CT_DELETE, OP_CT_FIND} ? CONTRACT : ENDPOINT;
+    bit [383:0] row;
+    bit [383:0] got;
+    window_t window = windows[windows.size() - 1];
+    window.finish = cycle;
+    windows[windows.size() - 1] = window;
+    flight.valid = 0;
+    case (flight.cmd.opcode)
+      OP_EP_INSERT, OP_CT_INSERT: begin
+        check_insert(tbl, flight.key, flight.value, last_status);
+        close_change(flight.change_id, last_status.code == CODE_DONE, cycle);
+        writes = last_status.code != CODE_DONE ? 0 : flight.was_present ? flight.buckets_before : last_status.moves + 1;
+      end
+      OP_EP_DELETE, OP_CT_DELETE: begin
+        check_delete(tbl, flight.key, last_status);
+        if (flight.change_id != 0)
+          close_change(flight.change_id, 1, cycle);
+        writes = flight.was_present ? flight.buckets_before : 0;
+      end
+      OP_EP_FIND, OP_CT_FIND: begin
+        check_find(tbl, flight.key, last_status, last_result[0]);
+        writes = 0;
+        slice0_accesses = 2;
+      end
+      OP_L1_WRITE: begin
+        level_one[!live][flight.cmd.index[4:0]] = flight.cmd.operand[15:0];
+        writes = 1;
+        slice0_accesses = 1;
+      end
+      OP_L2_WRITE: begin
+        level_two[!live][flight.cmd.index[4:0]] = flight.cmd.operand;
+        writes = 1;
+        slice0_accesses = 1;
+      end
+      OP_CLASS_WRITE: begin
+        classes[!live][flight.cmd.index[6:0]] = flight.cmd.operand[31:0];
+        writes = 1;
+        slice0_accesses = 1;
+      end
+      OP_SWAP: begin
+        close_change(flight.change_id, 1, cycle);
+        writes = 1;
+        slice0_accesses = 1;
+      end
+      OP_CLEAR: begin
+        clear_all();
+        tables_valid_state |= receiving();
+      end
+      OP_RELOAD:
+        tables_valid_state |= flight.targets;
+      OP_READ: begin
+        for (int i = 0; i < 12; i++)
+          got[32*i +: 32] = last_result[i];
+        if (read_row(flight.cmd.table_code, flight.cmd.index, row) && got != row)
+          fail($sformatf("READ of table %0d index %0d gave 0x%096h, expected 0x%096h", flight.cmd.table_code,
+                         flight.cmd.index, got, row));
+        writes = 0;
+        slice0_accesses = 1;
+      end
+      default:
+        ;
+    endcase
+    if (last_status.code != CODE_DONE &&
+        !(flight.cmd.opcode inside {OP_EP_INSERT, OP_EP_DELETE, OP_EP_FIND, OP_CT_INSERT, OP_CT_DELETE, OP_CT_FIND}))
+      fail($sformatf("%s ended with code %0d", command_text(flight.cmd), last_status.code));
+    collect_model_errors();
+
+    // Compare the slots lost with the accesses the command must make
+    for (int s = 0; s < SLICES; s++) begin
+      int count;
+      longint first;
+      longint last;
+      if (!window.reach[s] || !continuous(s, window.start, window.finish))
+        continue;
+      count_gaps(s, window.start, window.finish, count, first, last);
+      if (s != 0 && writes >= 0 && count != writes)
+        fail($sformatf("slice %0d lost %0d slots during %s, which writes %0d rows", s, count,
+                       command_text(flight.cmd), writes));
+      if (s == 0 && slice0_accesses >= 0 && count != slice0_accesses)
+        fail($sformatf("slice 0 lost %0d slots during %s, which makes %0d accesses", count,
+                       command_text(flight.cmd), slice0_accesses));
+      if (s == 0 && slice0_accesses < 0 && writes >= 0 && count < writes + 2)
+        fail($sformatf("slice 0 lost %0d slots during %s, which reads 2 buckets and writes %0d rows", count,
+                       command_text(flight.cmd), writes));
+    end
+  endfunction
+
+  // Command agent: issues and finishes commands, so the checks above have one caller
+  typedef struct {
+    bit       issue;
+    command_t cmd;
+  } agent_request_t;
+
+  agent_request_t agent_queue[$];
+  int agent_posted = 0;
+  int agent_served = 0;
+  event agent_posted_event;
+  event agent_served_event;
+  longint command_cycle_limit = 200000;
+
+  initial
+    forever begin
+      agent_request_t request;
+      bit [31:0] data;
+      bit [31:0] unused;
+      bit error;
+      int words;
+      if (agent_queue.size() == 0)
+        @(agent_posted_event);
+      request = agent_queue.pop_front();
+
+      // Write the next operands while the previous command runs
+      if (request.issue)
+        for (int i = 0; i < 8; i++)
+          if (request.cmd.operand[32*i +: 32] != operand_state[32*i +: 32]) begin
+            reg_write(REG_OPERAND + 12'(4 * i), request.cmd.operand[32*i +: 32]);
+            operand_state[32*i +: 32] = request.cmd.operand[32*i +: 32];
+          end
+
+      // Finish the previous command
+      if (flight.valid) begin
+        longint started = cycle;
+        do
+          reg_read(REG_STATUS, data);
+        while (data[0] && cycle - started < command_cycle_limit);
+        if (data[0])
+          fail($sformatf("%s still busy after %0d cycles", command_text(flight.cmd), cycle - started));
+        last_status = decode_status(data);
+        case (flight.cmd.opcode)
+          OP_EP_FIND, OP_CT_FIND:
+            words = 1;
+          OP_READ:
+            words = 12;
+          default:
+            words = 0;
+        endcase
+        for (int i = 0; i < words; i++)
+          reg_read(REG_RESULT + 12'(4 * i), last_result[i]);
+        close_command();
+      end
+
+      // Start the next one
+      if (request.issue) begin
+        open_command(request.cmd);
+        apb_transfer(1, REG_CMD, {5'h0, request.cmd.table_code, request.cmd.index, request.cmd.mask, 4'h0,
+                                  request.cmd.opcode}, unused, error);
+        if (error)
+          fail($sformatf("%s refused with slverr", command_text(request.cmd)));
+      end
+      agent_served++;
+      ->agent_served_event;
+    end
+
+  task automatic agent_call(bit issue, command_t cmd);
+    agent_request_t request;
+    int ticket = agent_posted;
+    request.issue = issue;
+    request.cmd = cmd;
+    agent_posted++;
+    agent_queue.push_back(request);
+    ->agent_posted_event;
+    while (agent_served <= ticket)
+      @(agent_served_event);
+  endtask
+
+  // Start a command once the previous one has finished
+  task automatic command_issue(command_t cmd);
+    agent_call(1, cmd);
+  endtask
+
+  task automatic command_finish();
+    agent_call(0, cmd_none());
+  endtask
+
+  task automatic run_command(command_t cmd);
+    agent_call(1, cmd);
+    agent_call(0, cmd);
+  endtask
+
+  function automatic command_t make_command(bit [3:0] opcode, bit [255:0] operand, bit [7:0] mask = '0,
+                                            bit [7:0] index = '0, bit [2:0] table_code = '0);
+    command_t cmd;
+    cmd.opcode = opcode;
+    cmd.operand = operand;
+    cmd.mask = mask;
+    cmd.index = index;
+    cmd.table_code = table_code;
+    return cmd;
+  endfunction
+
+  function automatic command_t cmd_none();
+    return make_command(4'h0, operand_state);
+  endfunction
+
+  function automatic bit [255:0] endpoint_operand(endpoint_key_t key, bit [15:0] group);
+    bit [255:0] operand = operand_state;
+    operand[127:0] = key[127:0];
+    operand[159:128] = {8'h0, key[151:128]};
+    operand[191:160] = {16'h0, group};
+    return operand;
+  endfunction
+
+  function automatic bit [255:0] contract_operand(contract_key_t key, bit [14:0] action);
+    bit [255:0] operand = operand_state;
+    operand[31:0] = key[31:0];
+    operand[63:32] = {16'h0, key[47:32]};
+    operand[95:64] = {17'h0, action};
+    return operand;
+  endfunction
+
+  function automatic bit [255:0] word_operand(bit [31:0] word);
+    bit [255:0] operand = operand_state;
+    operand[31:0] = word;
+    return operand;
+  endfunction
+
+  task automatic ep_command(bit [3:0] opcode, endpoint_key_t key, bit [15:0] group);
+    command_issue(make_command(opcode, endpoint_operand(key, group)));
+  endtask
+
+  task automatic ct_command(bit [3:0] opcode, contract_key_t key, bit [14:0] action);
+    command_issue(make_command(opcode, contract_operand(key, action)));
+  endtask
+
+  task automatic range_command(bit [3:0] opcode, int index, bit [255:0] operand);
+    command_issue(make_command(opcode, operand, 8'h0, 8'(index)));
+  endtask
+
+  // Register writes that keep the expected state
+  task automatic set_lookup_en(bit [7:0] value);
+    for (int s = 0; s < SLICES; s++)
+      if (!value[s])
+        stop_stream(s);
+    register_change_begins();
+    reg_write(REG_LOOKUP_EN, {24'h0, value});
+    lookup_en_state = value;
+    refresh_serving();
+  endtask
+
+  task automatic set_update_en(bit [7:0] value);
+    reg_write(REG_UPDATE_EN, {24'h0, value});
+    update_en_state = value | 8'h01;
+  endtask
+
+  task automatic set_hold(bit [7:0] value);
+    for (int s = 0; s < SLICES; s++)
+      if (value[s])
+        stop_stream(s);
+    register_change_begins();
+    reg_write(REG_RESET_HOLD, {24'h0, value});
+    value[0] = 0;
+    if (!power_good_state)
+      value |= 8'hF0;
+    tables_valid_state &= ~value;
+    lookup_en_state &= tables_valid_state;
+    hold_state = value;
+    refresh_serving();
+  endtask
+
+  task automatic set_clamp(bit [7:0] value);
+    for (int s = 4; s < SLICES; s++)
+      if (value[s])
+        stop_stream(s);
+    register_change_begins();
+    reg_write(REG_CLAMP, {24'h0, value});
+    clamp_state = power_good_state ? value & 8'hF0 : 8'hF0;
+    refresh_serving();
+  endtask
+
+  task automatic set_default_action(bit [14:0] value);
+    reg_write(REG_DEFAULT_ACTION, {17'h0, value});
+    default_action = value;
+  endtask
+
+  task automatic wait_power_good();
+    bit [31:0] data;
+    int polls = 0;
+    do begin
+      reg_read(REG_POWER, data);
+      polls++;
+    end while (!data[8] && polls < 200);
+    if (!data[8])
+      fail("POWER.GOOD did not rise");
+    power_good_state = 1;
+    refresh_serving();
+  endtask
+
+  // Common bring-up
+  task automatic release_resets();
+    rst_n = 1'b0;
+    bus_rst_n = 1'b0;
+    presetn = 1'b0;
+    #(43.3);
+    rst_n = 1'b1;
+    bus_rst_n = 1'b1;
+    presetn = 1'b1;
+    repeat (3)
+      @(posedge pclk);
+  endtask
+
+  task automatic bring_up();
+    bit [31:0] data;
+    note($sformatf("test %s: resets released", test_name));
+    release_resets();
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_read(REG_CONFIG, data);
+    fanout = data[5:0];
+    if (data[5:0] < 16 || data[5:0] > 32)
+      fail($sformatf("CONFIG.L1_FANOUT reads %0d", data[5:0]));
+    note($sformatf("L1_FANOUT %0d", fanout));
+  endtask
+
+  task automatic power_up_east();
+    reg_write(REG_POWER, 32'h1);
+    wait_power_good();
+    set_hold(8'h00);
+    set_update_en(8'hFF);
+  endtask
+
+  task automatic clear_tables();
+    note("clear");
+    run_command(make_command(OP_CLEAR, operand_state));
+    reg_expect(REG_TABLES_VALID, {24'h0, tables_valid_state}, "TABLES_VALID");
+    note("clear done");
+  endtask
+
+  // Classes by level-one interval only, with level two left at zero
+  task automatic load_range_by_level_one(bit [7:0] class_base);
+    int width = 65536 / fanout;
+    for (int j = 1; j < fanout; j++)
+      range_command(OP_L1_WRITE, j, word_operand(32'(j * width)));
+    for (int i = 0; i < fanout; i++)
+      range_command(OP_CLASS_WRITE, 4 * i + 3, word_operand({8'(class_base + i), 24'h0}));
+    command_finish();
+  endtask
+
+  // Fresh keys of the test's segments
+  function automatic endpoint_key_t fresh_endpoint();
+    endpoint_key_t key;
+    do
+      key = {segments[$urandom_range(segments.size() - 1)], random_address()};
+    while (present(ENDPOINT, key));
+    return key;
+  endfunction
+
+  // A rule that a descriptor of two pool keys will hit
+  function automatic contract_key_t rule_from_pool(output descriptor_t recipe);
+    endpoint_key_t source = endpoint_pool[$urandom_range(endpoint_pool.size() - 1)];
+    endpoint_key_t destination = endpoint_pool[$urandom_range(endpoint_pool.size() - 1)];
+    recipe.seg_id = source[151:128];
+    recipe.src_addr = source[127:0];
+    recipe.dst_addr = destination[127:0];
+    recipe.proto = $urandom_range(1) ? 8'd6 : 8'd17;
+    recipe.dport = 16'($urandom);
+    recipe.tag = 0;
+    return rule_of_recipe(recipe);
+  endfunction
+
+  function automatic contract_key_t rule_of_recipe(descriptor_t recipe);
+    return contract_key(value_of(ENDPOINT, {recipe.seg_id, recipe.src_addr}),
+                        value_of(ENDPOINT, {recipe.seg_id, recipe.dst_addr}),
+                        recipe.proto, classify(live, recipe.dport));
+  endfunction
+
+  task automatic load_tables(int endpoints, int rules);
+    for (int i = 0; i < endpoints; i++) begin
+      endpoint_key_t key = fresh_endpoint();
+      ep_command(OP_EP_INSERT, key, 16'($urandom_range(1, 65535)));
+      endpoint_pool.push_back(key);
+    end
+    command_finish();
+    for (int i = 0; i < rules; i++) begin
+      descriptor_t recipe;
+      contract_key_t key = rule_from_pool(recipe);
+      ct_command(OP_CT_INSERT, key, 15'($urandom));
+      recipes.push_back(recipe);
+    end
+    command_finish();
+    note($sformatf("loaded %0d endpoints and %0d rules", load[ENDPOINT], load[CONTRACT]));
+  endtask
+
+  task automatic feed_slices(bit [7:0] mask);
+    for (int s = 0; s < SLICES; s++)
+      if (mask[s] && !feed[s]) begin
+        driven[s] = make_descriptor(s);
+        fresh[s] = 1;
+        feed[s] = 1;
+      end
+    refresh_serving();
+  endtask
+
+  task automatic drain();
+    for (int s = 0; s < SLICES; s++) begin
+      feed[s] = 0;
+      stop_stream(s);
+    end
+    wait_cycles(LATENCY_LIMIT + 4);
+    for (int s = 0; s < SLICES; s++)
+      if (pending[s].size() > 0)
+        fail($sformatf("slice %0d still owes %0d results", s, pending[s].size()));
+  endtask
+
+  function automatic longint lowest_window_count();
+    longint lowest = window_accepts[0];
+    for (int s = 1; s < SLICES; s++)
+      if (window_accepts[s] < lowest)
+        lowest = window_accepts[s];
+    return lowest;
+  endfunction
+
+  // One random update at the maximum rate
+  task automatic random_update();
+    int choice = $urandom_range(99);
+    endpoint_key_t key = endpoint_pool[$urandom_range(endpoint_pool.size() - 1)];
+    descriptor_t recipe = recipes[$urandom_range(recipes.size() - 1)];
+    if (choice < 20) begin
+      key = fresh_endpoint();
+      ep_command(OP_EP_INSERT, key, 16'($urandom_range(1, 65535)));
+      endpoint_pool.push_back(key);
+    end else if (choice < 30)
+      ep_command(OP_EP_INSERT, key, 16'($urandom_range(1, 65535)));
+    else if (choice < 38)
+      ep_command(OP_EP_DELETE, key, 16'h0);
+    else if (choice < 45)
+      ep_command(OP_EP_FIND, key, 16'h0);
+    else if (choice < 60) begin
+      contract_key_t rule = rule_from_pool(recipe);
+      ct_command(OP_CT_INSERT, rule, 15'($urandom));
+      recipes.push_back(recipe);
+    end else if (choice < 64)
+      ct_command(OP_CT_DELETE, rule_of_recipe(recipe), 15'h0);
+    else if (choice < 67)
+      ct_command(OP_CT_FIND, rule_of_recipe(recipe), 15'h0);
+    else if (choice < 77)
+      range_command(OP_L1_WRITE, $urandom_range(1, fanout - 1), word_operand($urandom));
+    else if (choice < 82)
+      range_command(OP_CLASS_WRITE, $urandom_range(4 * fanout - 1), word_operand($urandom));
+    else if (choice < 92)
+      command_issue(make_command(OP_SWAP, operand_state));
+    else begin
+      bit [2:0] table_code = 3'($urandom_range(7));
+      bit [7:0] index = 8'($urandom);
+      if (table_code == TABLE_L2)
+        index[7:6] = 2'b00;
+      if (table_code == TABLE_L1)
+        index = {2'b00, index[5], 5'($urandom_range(fanout - 1))};
+      command_issue(make_command(OP_READ, operand_state, 8'h0, index, table_code));
+    end
+  endtask
+
+  // Reset of the clk domain, asserted and released between clock edges
+  task automatic clk_reset_assert();
+    @(posedge clk);
+    #(0.2);
+    rst_n = 1'b0;
+    note("rst_n asserted");
+    forgive(8'hFF);
+    if (flight.valid) begin
+      window_t window = windows[windows.size() - 1];
+      window.finish = cycle;
+      windows[windows.size() - 1] = window;
+      if (flight.change_id != 0)
+        abandon_change(flight.change_id);
+      flight.valid = 0;
+    end
+    lookup_en_state = 8'h00;
+    update_en_state = 8'h0F;
+    hold_state = 8'hF0;
+    clamp_state = 8'hF0;
+    tables_valid_state = 8'h00;
+    operand_state = '0;
+    default_action = '0;
+    power_good_state = 0;
+    placement_known[ENDPOINT] = 0;
+    placement_known[CONTRACT] = 0;
+    refresh_serving();
+    settle_until = cycle + 2;
+    slot_parity = -1;
+  endtask
+
+  task automatic clk_reset_release();
+    @(posedge clk);
+    #(0.2);
+    rst_n = 1'b1;
+    note("rst_n released");
+  endtask
+
+  // Registers after rst_n, with VDD_SW off
+  task automatic check_reset_values();
+    bit [31:0] data;
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_LOOKUP_EN, 32'h00, "LOOKUP_EN");
+    reg_expect(REG_UPDATE_EN, 32'h0F, "UPDATE_EN");
+    reg_expect(REG_RESET_HOLD, 32'hF0, "RESET_HOLD");
+    reg_expect(REG_CLAMP, 32'hF0, "CLAMP");
+    reg_read(REG_POWER, data);
+    if (data[0] || data[9])
+      fail($sformatf("POWER reads 0x%08h after reset", data));
+    reg_expect(REG_TABLES_VALID, 32'h00, "TABLES_VALID");
+    reg_expect(REG_LIVE_COPY, 32'h0, "LIVE_COPY");
+    reg_expect(REG_DEFAULT_ACTION, 32'h0, "DEFAULT_ACTION");
+    reg_expect(REG_STATUS, 32'h0, "STATUS");
+    for (int i = 0; i < 8; i++)
+      reg_expect(REG_OPERAND + 12'(4 * i), 32'h0, $sformatf("OPERAND%0d", i));
+    for (int i = 0; i < 12; i++)
+      reg_expect(REG_RESULT + 12'(4 * i), 32'h0, $sformatf("RESULT%0d", i));
+  endtask
+
+  // Refused write: slverr and the register unchanged
+  task automatic expect_refused(bit [11:0] addr, bit [31:0] data, string what);
+    bit [31:0] unused;
+    bit error;
+    apb_transfer(1, addr, data, unused, error);
+    if (!error)
+      fail($sformatf("%s: write of 0x%08h to 0x%03h completed without slverr", what, data, addr));
+  endtask
+
+  task automatic expect_read_error(bit [11:0] addr, string what);
+    bit [31:0] data;
+    bit error;
+    apb_transfer(0, addr, 32'h0, data, error);
+    if (!error)
+      fail($sformatf("%s: read of 0x%03h completed without slverr", what, addr));
+  endtask
+
+  // Endpoint key of the given buckets, found by trying byte 0 and setting byte 1 to match way 0
+  function automatic endpoint_key_t craft_endpoint(bit [23:0] seg_id, bit [127:0] base, bit [7:0] bucket0,
+                                                   bit [7:0] bucket1);
+    endpoint_key_t key = {seg_id, base};
+    for (int low = 0; low < 256; low++) begin
+      key[7:0] = 8'(low);
+      key[15:8] = 8'h00;
+      key[15:8] = bucket_of(ENDPOINT, key, 0) ^ bucket0;
+      if (bucket_of(ENDPOINT, key, 1) == bucket1)
+        return key;
+    end
+    fail($sformatf("no endpoint key found for buckets %0d and %0d", bucket0, bucket1));
+    return key;
+  endfunction
+
+  task automatic read_bucket(bit [2:0] table_code, bit [7:0] index, output bit [383:0] row);
+    run_command(make_command(OP_READ, operand_state, 8'h0, index, table_code));
+    for (int i = 0; i < 12; i++)
+      row[32*i +: 32] = last_result[i];
+  endtask
+
+  // Check that a row holds exactly the given keys, in any slot
+  function automatic bit row_holds(bit [383:0] row, endpoint_key_t first, endpoint_key_t second);
+    bit [151:0] key0 = row[39 +: 152];
+    bit [151:0] key1 = row[192 + 39 +: 152];
+    if (!row[191] || !row[383])
+      return 0;
+    return (key0 == first && key1 == second) || (key0 == second && key1 == first);
+  endfunction
+
+  // Descriptors that pair two keys, one recipe each way
+  task automatic add_recipes(endpoint_key_t src_key, endpoint_key_t dst_key);
+    descriptor_t recipe;
+    recipe.seg_id = src_key[151:128];
+    recipe.src_addr = src_key[127:0];
+    recipe.dst_addr = dst_key[127:0];
+    recipe.proto = 8'd6;
+    recipe.dport = 16'($urandom);
+    recipe.tag = 0;
+    recipes.push_back(recipe);
+  endtask
+
+  // Prepare every slice for traffic: power, clear, a few keys and rules
+  task automatic start_traffic(int endpoints, int rules, bit [7:0] slices);
+    fast_registers(1);
+    power_up_east();
+    set_default_action(15'h1357);
+    clear_tables();
+    load_tables(endpoints, rules);
+    fast_registers(0);
+    set_clamp(8'h00);
+    feed_slices(slices);
+    set_lookup_en(slices);
+  endtask
+
+  // Run the register clock at 400 MHz while tables are loaded, to keep the runs inside the bench's time
+  // budget; the bridge is a request and acknowledge handshake, so the clock ratio does not change its function
+  task automatic fast_registers(bit on);
+    command_finish();
+    pclk_period = on ? 2.5 : 10.0;
+    repeat (2)
+      @(posedge pclk);
+  endtask
+
+  // Wait until every given slice serves, then a little longer
+  task automatic wait_streams(bit [7:0] mask);
+    for (int s = 0; s < SLICES; s++)
+      while (mask[s] && stream_start[s] < 0)
+        @(posedge clk);
+    wait_cycles(16);
+  endtask
+
+  task automatic finish_test();
+    command_finish();
+    drain();
+  endtask
+
+  // Workload: full rate everywhere, updates back to back, bus at half toggle
+  task automatic test_workload();
+    int frames = 24;
+    int width;
+    real rate;
+    segments = '{24'h00A001, 24'h00A002};
+    bring_up();
+    bus_feed = 1;
+    fast_registers(1);
+    power_up_east();
+    set_default_action(15'h2A5A);
+    clear_tables();
+
+    // Copy B classes ports by the top eight level-one intervals; copy A stays zero
+    width = 65536 / 8;
+    for (int j = 1; j < 8; j++)
+      range_command(OP_L1_WRITE, fanout - 8 + j, word_operand(32'(j * width)));
+    for (int i = fanout - 8; i < fanout; i++)
+      range_command(OP_CLASS_WRITE, 4 * i + 3, word_operand({8'(8'h40 + i), 24'h0}));
+    run_command(make_command(OP_SWAP, operand_state));
+    load_tables(24, 24);
+    fast_registers(0);
+
+    set_clamp(8'h00);
+    feed_slices(8'hFF);
+    set_lookup_en(8'hFF);
+    wait_streams(8'hFF);
+    measure_start = cycle;
+    measure_end = cycle + frames * FRAME_CYCLES;
+    note($sformatf("measuring %0d frames from cycle %0d", frames, measure_start));
+    while (cycle < measure_end + FRAME_CYCLES / 2) begin
+      random_update();
+      if (command_count % 4 == 0)
+        note($sformatf("%0d commands, %0d results checked", command_count, results_checked));
+    end
+    finish_test();
+    rate = real'(lowest_window_count()) / real'(measure_end - measure_start) * 1200.0;
+    note($sformatf("lowest slice accepted %0d descriptors in %0d frames", lowest_window_count(), frames));
+    $display("FIGURE lookup_mps %0.3f", rate);
+    $display("FIGURE latency_cycles %0d", fixed_latency);
+    if (rate < LOOKUP_GOAL)
+      fail($sformatf("lookup_mps %0.3f below %0.2f", rate, LOOKUP_GOAL));
+    if (bus_words == 0)
+      fail("no bus word passed");
+  endtask
+
+  // The relocation case of the design review, on an empty table:
+  // A, B, C and D fill way 0 bucket 0x11 and way 1 bucket 0x22, which they alone hash to;
+  // Y and W fill way 0 bucket 0x33; Z and Q fill way 1 bucket 0x44; W's other bucket 0x55 is empty.
+  endpoint_key_t crafted[string];
+  string insert_order[8] = '{"A", "B", "C", "D", "Y", "W", "Z", "Q"};
+
+  task automatic craft_relocation_case();
+    bit [23:0] seg_id = 24'h00C0DE;
+    crafted["A"] = craft_endpoint(seg_id, 128'hA000_0000_0000_0000_0000_0000_0000_0000, 8'h11, 8'h22);
+    crafted["B"] = craft_endpoint(seg_id, 128'hB000_0000_0000_0000_0000_0000_0000_0000, 8'h11, 8'h22);
+    crafted["C"] = craft_endpoint(seg_id, 128'hC000_0000_0000_0000_0000_0000_0000_0000, 8'h11, 8'h22);
+    crafted["D"] = craft_endpoint(seg_id, 128'hD000_0000_0000_0000_0000_0000_0000_0000, 8'h11, 8'h22);
+    crafted["Y"] = craft_endpoint(seg_id, 128'h1000_0000_0000_0000_0000_0000_0000_0000, 8'h33, 8'h44);
+    crafted["W"] = craft_endpoint(seg_id, 128'h2000_0000_0000_0000_0000_0000_0000_0000, 8'h33, 8'h55);
+    crafted["Z"] = craft_endpoint(seg_id, 128'h3000_0000_0000_0000_0000_0000_0000_0000, 8'h33, 8'h44);
+    crafted["Q"] = craft_endpoint(seg_id, 128'h4000_0000_0000_0000_0000_0000_0000_0000, 8'h11, 8'h44);
+    crafted["N"] = craft_endpoint(seg_id, 128'h5000_0000_0000_0000_0000_0000_0000_0000, 8'h33, 8'h22);
+    crafted["M"] = craft_endpoint(seg_id, 128'h6000_0000_0000_0000_0000_0000_0000_0000, 8'h11, 8'h22);
+    foreach (insert_order[i]) begin
+      ep_command(OP_EP_INSERT, crafted[insert_order[i]], 16'h0C00 + 16'(insert_order[i][0]));
+      endpoint_pool.push_back(crafted[insert_order[i]]);
+    end
+    command_finish();
+    foreach (crafted[first])
+      foreach (crafted[second])
+        if (first != "N" && first != "M" && second != "N" && second != "M")
+          add_recipes(crafted[first], crafted[second]);
+  endtask
+
+  // Insert N, whose way 0 bucket holds Y and W and whose way 1 bucket is closed;
+  // a depth-first search visits bucket 0x33 twice (Y to 0x44, Z back into W's slot, W to 0x55)
+  task automatic insert_through_revisited_bucket();
+    bit [383:0] row33;
+    bit [383:0] row44;
+    bit [383:0] row55;
+    note("insert of N through bucket 0x33");
+    ep_command(OP_EP_INSERT, crafted["N"], 16'h0C4E);
+    command_finish();
+    note($sformatf("N took %0d moves", last_status.moves));
+    endpoint_pool.push_back(crafted["N"]);
+    read_bucket(TABLE_EP0, 8'h33, row33);
+    read_bucket(TABLE_EP1, 8'h44, row44);
+    read_bucket(TABLE_EP1, 8'h55, row55);
+    if (!(row_holds(row33, crafted["Y"], crafted["N"]) && row_holds(row44, crafted["Z"], crafted["Q"])) &&
+        !(row_holds(row33, crafted["Z"], crafted["N"]) && row_holds(row44, crafted["Y"], crafted["Q"])))
+      fail($sformatf("after the insert of N, way 0 bucket 0x33 is 0x%096h and way 1 bucket 0x44 is 0x%096h",
+                     row33, row44));
+    if (!(row55[191] ^ row55[383]) || (row55[191] ? row55[39 +: 152] : row55[192 + 39 +: 152]) != crafted["W"])
+      fail($sformatf("after the insert of N, way 1 bucket 0x55 is 0x%096h", row55));
+    if (!placement_known[ENDPOINT]) begin
+      learn_row(ENDPOINT, 0, 8'h33, row33);
+      learn_row(ENDPOINT, 1, 8'h44, row44);
+      learn_row(ENDPOINT, 1, 8'h55, row55);
+      placement_known[ENDPOINT] = 1;
+      collect_model_errors();
+    end
+  endtask
+
+  // Insert M, whose buckets both lie in the closed pair 0x11 and 0x22: every walk from them
+  // comes back to a slot already on it, so the insert must be refused and change nothing
+  task automatic insert_needing_revisit();
+    note("insert of M, which only a path revisiting a slot could place");
+    ep_command(OP_EP_INSERT, crafted["M"], 16'h0C4D);
+    command_finish();
+    if (last_status.code != CODE_FULL)
+      fail($sformatf("insert of M ended with code %0d, expected table full", last_status.code));
+    run_command(make_command(OP_READ, operand_state, 8'h0, 8'h11, TABLE_EP0));
+    run_command(make_command(OP_READ, operand_state, 8'h0, 8'h22, TABLE_EP1));
+  endtask
+
+  // Fill a table with random keys until it holds the given count. Fill keys differ in the low address
+  // word, groups change every eight keys, and rules share a source group and action in runs of sixteen,
+  // so that most inserts write one operand word.
+  task automatic fill_table(int tbl, int target, ref int first_failure);
+    bit [95:0] base = {$urandom, $urandom, $urandom};
+    bit [15:0] group = 16'($urandom_range(1, 65535));
+    endpoint_key_t src_key = endpoint_pool[0];
+    bit [14:0] action = 15'($urandom);
+    int issued = 0;
+    first_failure = -1;
+    while (load[tbl] + int'(flight.valid) < target && issued < target + 200) begin
+      if (tbl == ENDPOINT) begin
+        endpoint_key_t key = {segments[0], base, $urandom};
+        if (present(ENDPOINT, key))
+          continue;
+        if (issued % 8 == 0)
+          group = 16'($urandom_range(1, 65535));
+        ep_command(OP_EP_INSERT, key, group);
+        endpoint_pool.push_back(key);
+      end else begin
+        descriptor_t recipe;
+        endpoint_key_t dst_key = endpoint_pool[$urandom_range(endpoint_pool.size() - 1)];
+        contract_key_t key;
+        if (issued % 16 == 0) begin
+          src_key = endpoint_pool[$urandom_range(endpoint_pool.size() - 1)];
+          action = 15'($urandom);
+        end
+        recipe.seg_id = src_key[151:128];
+        recipe.src_addr = src_key[127:0];
+        recipe.dst_addr = dst_key[127:0];
+        recipe.proto = 8'($urandom);
+        recipe.dport = 16'($urandom);
+        recipe.tag = 0;
+        key = rule_of_recipe(recipe);
+        if (present(CONTRACT, key))
+          continue;
+        ct_command(OP_CT_INSERT, key, action);
+        recipes.push_back(recipe);
+      end
+      issued++;
+
+      // The agent finished the previous insert before issuing this one
+      if (issued > 1 && last_status.code == CODE_FULL && first_failure < 0) begin
+        first_failure = load[tbl];
+        note($sformatf("first failed %s insert at load %0d", table_name(tbl), load[tbl]));
+      end
+      if (issued % 100 == 0)
+        note($sformatf("%s load %0d", table_name(tbl), load[tbl]));
+    end
+    command_finish();
+    if (last_status.code == CODE_FULL && first_failure < 0)
+      first_failure = load[tbl];
+    if (first_failure >= 0 && first_failure < 870)
+      fail($sformatf("%s insert failed at load %0d, below 870", table_name(tbl), first_failure));
+    if (load[tbl] < target)
+      fail($sformatf("%s reached only %0d entries", table_name(tbl), load[tbl]));
+  endtask
+
+  task automatic test_relocation();
+    int endpoint_failure;
+    int contract_failure;
+    int unused;
+    segments = '{24'h00C0DE};
+    bring_up();
+    fast_registers(1);
+    power_up_east();
+    set_default_action(15'h0ACE);
+    clear_tables();
+    set_clamp(8'h00);
+    craft_relocation_case();
+    fast_registers(0);
+
+    // Directed cases with lookups of every crafted key in flight on slices 1 to 7; slice 0 is left
+    // out so that the engine's search reads do not wait for frames
+    feed_slices(8'hFE);
+    set_lookup_en(8'hFE);
+    wait_streams(8'hFE);
+    insert_through_revisited_bucket();
+    insert_needing_revisit();
+    set_lookup_en(8'h00);
+    for (int s = 0; s < SLICES; s++)
+      feed[s] = 0;
+
+    // Fill both tables with lookups off
+    note("fill with lookups disabled");
+    fast_registers(1);
+    recipes.delete();
+    fill_table(ENDPOINT, 870, endpoint_failure);
+    fill_table(CONTRACT, 870, contract_failure);
+    fast_registers(0);
+    note($sformatf("filled to %0d endpoints and %0d rules", load[ENDPOINT], load[CONTRACT]));
+
+    // More inserts with lookups of present keys on slices 1 to 7, whose slots the moves take
+    recipe_percent = 100;
+    feed_slices(8'hFE);
+    set_lookup_en(8'hFE);
+    wait_streams(8'hFE);
+    for (int i = 0; i < 1; i++) begin
+      fill_table(ENDPOINT, load[ENDPOINT] + 1, unused);
+      note($sformatf("endpoint insert at load %0d took %0d moves", load[ENDPOINT], last_status.moves));
+      fill_table(CONTRACT, load[CONTRACT] + 1, unused);
+      note($sformatf("rule insert at load %0d took %0d moves", load[CONTRACT], last_status.moves));
+    end
+    finish_test();
+    note($sformatf("first failed insert: endpoint %0d, contract %0d (-1 for none)", endpoint_failure,
+                   contract_failure));
+  endtask
+
+  task automatic test_reset_clk();
+    bit [31:0] data;
+    bit error;
+    longint gap_seen;
+    segments = '{24'h00C0DE};
+    bring_up();
+    bus_feed = 1;
+    fast_registers(1);
+    power_up_east();
+    clear_tables();
+    set_clamp(8'h00);
+    craft_relocation_case();
+    load_tables(8, 8);
+    fast_registers(0);
+    feed_slices(8'hFF);
+    set_lookup_en(8'hFE);
+    wait_streams(8'hFE);
+
+    // rst_n between the first write of N's path and the next one
+    note("insert of N with rst_n in mid-relocation");
+    gap_seen = gap_log[1].size() > 0 ? gap_log[1][gap_log[1].size() - 1] : -1;
+    ep_command(OP_EP_INSERT, crafted["N"], 16'h0C4E);
+    while (gap_log[1].size() == 0 || gap_log[1][gap_log[1].size() - 1] == gap_seen)
+      @(posedge clk);
+    wait_cycles(FRAME_CYCLES / 2);
+    clk_reset_assert();
+    apb_transfer(0, REG_ID, 32'h0, data, error);
+    if (!error || data != 0)
+      fail($sformatf("APB read during rst_n gave slverr %0d data 0x%08h", error, data));
+    wait_cycles(20);
+    clk_reset_release();
+
+    // First accesses after the release: the descriptor is refused, APB answers once the bridge sees the end
+    repeat (2)
+      @(posedge pclk);
+    reg_expect(REG_ID, ID_VALUE, "ID in the first access after rst_n");
+    check_reset_values();
+    expect_refused(REG_LOOKUP_EN, 32'h01, "lookup enable before a clear");
+    reg_expect(REG_LOOKUP_EN, 32'h0, "LOOKUP_EN after the refused write");
+
+    // Every key is still there, and a delete removes a key held twice
+    foreach (crafted[name])
+      if (name != "N" && name != "M") begin
+        ep_command(OP_EP_FIND, crafted[name], 16'h0);
+        command_finish();
+      end
+    foreach (crafted[name])
+      if (name != "N" && name != "M") begin
+        ep_command(OP_EP_DELETE, crafted[name], 16'h0);
+        ep_command(OP_EP_FIND, crafted[name], 16'h0);
+      end
+    command_finish();
+
+    // rst_n just after a copy swap, with lookups back on
+    fast_registers(1);
+    power_up_east();
+    clear_tables();
+    set_default_action(15'h0D0D);
+    set_clamp(8'h00);
+    load_tables(6, 6);
+    fast_registers(0);
+    set_lookup_en(8'hFF);
+    wait_streams(8'hFF);
+    run_command(make_command(OP_SWAP, operand_state));
+    reg_expect(REG_LIVE_COPY, 32'h1, "LIVE_COPY after the swap");
+    clk_reset_assert();
+    wait_cycles(12);
+    clk_reset_release();
+    repeat (2)
+      @(posedge pclk);
+    reg_expect(REG_LIVE_COPY, 32'h0, "LIVE_COPY after rst_n");
+    expect_refused(REG_LOOKUP_EN, 32'hFF, "lookup enable before a clear");
+    fast_registers(1);
+    power_up_east();
+    clear_tables();
+    set_default_action(15'h0E0E);
+    set_clamp(8'h00);
+    fast_registers(0);
+    set_lookup_en(8'hFF);
+    wait_streams(8'hFF);
+    wait_cycles(200);
+    finish_test();
+  endtask
+
+  task automatic test_reset_bus();
+    segments = '{24'h00B005};
+    bring_up();
+    bus_feed = 1;
+    start_traffic(8, 8, 8'hFF);
+    wait_cycles(100);
+    note("bus_rst_n asserted with words in flight");
+    @(posedge bus_clk);
+    #(0.3);
+    bus_rst_n = 1'b0;
+    reg_expect(REG_ID, ID_VALUE, "ID during bus_rst_n");
+    ep_command(OP_EP_INSERT, fresh_endpoint(), 16'h0B05);
+    command_finish();
+    @(posedge bus_clk);
+    #(0.3);
+    bus_rst_n = 1'b1;
+    note("bus_rst_n released");
+    repeat (3)
+      @(posedge bus_clk);
+    wait_cycles(300);
+    if (bus_words < 100)
+      fail("too few bus words passed");
+    finish_test();
+  endtask
+
+  task automatic test_reset_apb();
+    bit [31:0] data;
+    bit error;
+    int change_id;
+    window_t window;
+    endpoint_key_t key;
+    segments = '{24'h00A9B0};
+    bring_up();
+    bus_feed = 1;
+    start_traffic(8, 8, 8'hFF);
+
+    // presetn during a register write that waits for the clk side, with an insert running
+    reg_write(REG_OPERAND + 12'h1C, 32'h1111_2222);
+    ep_command(OP_EP_INSERT, fresh_endpoint(), 16'h0A9B);
+    note("presetn during an OPERAND7 write");
+    fork
+      apb_transfer(1, REG_OPERAND + 12'h1C, 32'hA5A5_5A5A, data, error);
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        #(1.3);
+        presetn = 1'b0;
+      end
+    join
+    repeat (4) begin
+      @(posedge pclk);
+      if (apb_ready || apb_slverr)
+        fail("apb_ready or apb_slverr while presetn is low");
+    end
+    #(3.1);
+    presetn = 1'b1;
+    note("presetn released");
+    repeat (2)
+      @(posedge pclk);
+    reg_read(REG_OPERAND + 12'h1C, data);
+    if (data != 32'h1111_2222 && data != 32'hA5A5_5A5A)
+      fail($sformatf("OPERAND7 reads 0x%08h after the dropped write", data));
+    operand_state[255:224] = data;
+    command_finish();
+
+    // presetn during a CMD write: the insert runs once or not at all
+    key = fresh_endpoint();
+    ep_command(OP_EP_FIND, key, 16'h0);
+    command_finish();
+    set_operands_now(endpoint_operand(key, 16'h0A9C));
+    window.start = cycle;
+    window.finish = -1;
+    window.reach = receiving();
+    windows.push_back(window);
+    change_id = open_change(CHANGE_ENDPOINT, key, 1, 16'h0A9C, cycle, receiving());
+    note("presetn during a CMD write");
+    fork
+      apb_transfer(1, REG_CMD, {28'h0, OP_EP_INSERT}, data, error);
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        #(1.3);
+        presetn = 1'b0;
+      end
+    join
+    wait_cycles(40);
+    #(0.7);
+    presetn = 1'b1;
+    repeat (2)
+      @(posedge pclk);
+    do
+      reg_read(REG_STATUS, data);
+    while (data[0]);
+    last_status = decode_status(data);
+    window = windows[windows.size() - 1];
+    window.finish = cycle;
+    windows[windows.size() - 1] = window;
+    if (last_status.code == CODE_NOT_FOUND) begin
+      note("the dropped CMD write was not performed");
+      close_change(change_id, 0, cycle);
+    end else begin
+      note("the dropped CMD write was performed");
+      if (last_status.replaced)
+        fail("the dropped CMD write was performed twice");
+      check_insert(ENDPOINT, key, 16'h0A9C, last_status);
+      close_change(change_id, 1, cycle);
+    end
+    collect_model_errors();
+    ep_command(OP_EP_FIND, key, 16'h0);
+    finish_test();
+  endtask
+
+  task automatic set_operands_now(bit [255:0] value);
+    for (int i = 0; i < 8; i++)
+      if (value[32*i +: 32] != operand_state[32*i +: 32]) begin
+        reg_write(REG_OPERAND + 12'(4 * i), value[32*i +: 32]);
+        operand_state[32*i +: 32] = value[32*i +: 32];
+      end
+  endtask
+
+  // Two copies whose level-one boundaries differ by half an interval, so a mixed search gives a class of
+  // neither; level two splits the lowest two intervals, and each class is base + 4 x interval + quarter
+  function automatic bit [7:0] copy_class(bit [7:0] class_base, int interval, int quarter);
+    return 8'(class_base + 4 * (interval - (fanout - 8)) + quarter);
+  endfunction
+
+  task automatic load_copy(bit [7:0] class_base, int offset);
+    int width = 65536 / 8;
+    for (int j = 1; j < 8; j++)
+      range_command(OP_L1_WRITE, fanout - 8 + j, word_operand(32'(j * width + offset)));
+    for (int i = fanout - 8; i < fanout - 6; i++) begin
+      bit [255:0] boundaries = '0;
+      for (int m = 1; m < 16; m++)
+        boundaries[16*m +: 16] = 16'((i - fanout + 8) * width + offset + m * (width / 16));
+      range_command(OP_L2_WRITE, i, boundaries);
+      for (int quarter = 0; quarter < 3; quarter++)
+        range_command(OP_CLASS_WRITE, 4 * i + quarter, word_operand({4{copy_class(class_base, i, quarter)}}));
+    end
+    for (int i = fanout - 8; i < fanout; i++)
+      range_command(OP_CLASS_WRITE, 4 * i + 3, word_operand({4{copy_class(class_base, i, 3)}}));
+    command_finish();
+  endtask
+
+  // A rule for every class a copy gives
+  task automatic load_copy_rules(bit [15:0] source_group, bit [15:0] destination_group, bit [7:0] class_base);
+    for (int i = fanout - 8; i < fanout; i++)
+      for (int quarter = (i < fanout - 6 ? 0 : 3); quarter < 4; quarter++)
+        ct_command(OP_CT_INSERT, contract_key(source_group, destination_group, 8'd6, copy_class(class_base, i, quarter)),
+                   15'({class_base, 8'(4 * i + quarter)}));
+    command_finish();
+  endtask
+
+  task automatic test_swap();
+    endpoint_key_t src_key;
+    endpoint_key_t dst_key;
+    bit [15:0] source_group = 16'h5A01;
+    bit [15:0] destination_group = 16'h5A02;
+    segments = '{24'h005A4B};
+    bring_up();
+    fast_registers(1);
+    power_up_east();
+    set_default_action(15'h0FFF);
+    clear_tables();
+    src_key = fresh_endpoint();
+    dst_key = fresh_endpoint();
+    ep_command(OP_EP_INSERT, src_key, source_group);
+    ep_command(OP_EP_INSERT, dst_key, destination_group);
+    add_recipes(src_key, dst_key);
+    recipe_percent = 100;
+
+    // Copy B as standby, then live, then copy A as standby
+    load_copy(8'h80, 0);
+    run_command(make_command(OP_SWAP, operand_state));
+    load_copy(8'h00, 4096);
+    load_copy_rules(source_group, destination_group, 8'h80);
+    load_copy_rules(source_group, destination_group, 8'h00);
+
+    set_clamp(8'h00);
+    feed_slices(8'hFF);
+    set_lookup_en(8'hFF);
+    for (int i = 0; i < 6; i++) begin
+      wait_cycles(100);
+      note($sformatf("swap %0d with lookups in flight", i + 1));
+      command_issue(make_command(OP_SWAP, operand_state));
+      range_command(OP_L1_WRITE, fanout - 1, word_operand($urandom));
+    end
+    for (int copy = 0; copy < 2; copy++) begin
+      run_command(make_command(OP_READ, operand_state, 8'h0, {2'b00, 1'(copy), 5'(fanout - 1)}, TABLE_L1));
+      run_command(make_command(OP_READ, operand_state, 8'h0, {2'b00, 1'(copy), 5'(fanout - 8)}, TABLE_L2));
+      run_command(make_command(OP_READ, operand_state, 8'h0, {1'(copy), 7'(4 * fanout - 1)}, TABLE_CLASSES));
+    end
+    run_command(make_command(OP_READ, operand_state, 8'h0, 8'h0, TABLE_LIVE));
+    reg_expect(REG_LIVE_COPY, {31'h0, live}, "LIVE_COPY");
+    finish_test();
+  endtask
+
+  task automatic test_reload();
+    real rate;
+    int frames = 12;
+    segments = '{24'h00E10A};
+    bring_up();
+    fast_registers(1);
+    power_up_east();
+    clear_tables();
+    load_tables(8, 8);
+    fast_registers(0);
+    feed_slices(8'h0F);
+    set_lookup_en(8'h0F);
+    wait_streams(8'h0F);
+
+    // A stream of finds, then a reload of slices 4 to 7, while slice 0 serves
+    measure_start = cycle;
+    measure_end = cycle + 2 * frames * FRAME_CYCLES;
+    note("finds back to back");
+    while (cycle < measure_start + frames * FRAME_CYCLES) begin
+      ep_command(OP_EP_FIND, endpoint_pool[$urandom_range(endpoint_pool.size() - 1)], 16'h0);
+      ct_command(OP_CT_FIND, rule_of_recipe(recipes[$urandom_range(recipes.size() - 1)]), 15'h0);
+    end
+    command_finish();
+    note("reload of slices 4 to 7");
+    command_issue(make_command(OP_RELOAD, operand_state, 8'hF0));
+    wait_cycles(int'(measure_end - cycle) + 16);
+    rate = real'(window_accepts[0]) / real'(measure_end - measure_start) * 1200.0;
+    note($sformatf("slice 0 accepted %0d descriptors in %0d frames: %0.3f M lookups/s", window_accepts[0],
+                   2 * frames, rate));
+    if (rate < LOOKUP_GOAL)
+      fail($sformatf("slice 0 rate %0.3f below %0.2f during finds and reload", rate, LOOKUP_GOAL));
+    for (int s = 1; s < 4; s++)
+      if (window_accepts[s] != frames * FRAME_CYCLES)
+        fail($sformatf("slice %0d accepted %0d descriptors in %0d frames; finds and a reload of slices 4 to 7 must take none of its slots",
+                       s, window_accepts[s], 2 * frames));
+    flight.valid = 0;
+    drain();
+  endtask
+
+  bit [31:0] data_word;
+
+  // East slices off: lookups off, wait for the last results, clamps, updates off, hold, request off
+  task automatic power_off_east();
+    note("power-off of slices 4 to 7");
+    set_lookup_en(lookup_en_state & 8'h0F);
+    wait_cycles(LATENCY_LIMIT + 2);
+    set_clamp(8'hF0);
+    set_update_en(8'h0F);
+    set_hold(8'hF0);
+    reg_write(REG_POWER, 32'h0);
+    do
+      reg_read(REG_POWER, data_word);
+    while (data_word[8]);
+    power_good_state = 0;
+    refresh_serving();
+  endtask
+
+  // East slices on, with the release of the reset hold on the given clk parity
+  task automatic power_on_east(bit parity);
+    bit [7:0] serving_before = lookup_en_state;
+    note($sformatf("power-on of slices 4 to 7, hold released on parity %0d", parity));
+    reg_write(REG_POWER, 32'h1);
+    wait_power_good();
+    pclk_align_parity = parity;
+    pclk_align_request = 1;
+    while (pclk_align_request)
+      @(posedge pclk);
+    set_hold(8'h00);
+    set_update_en(8'hFF);
+    set_lookup_en(serving_before & 8'h0E);
+    run_command(make_command(OP_RELOAD, operand_state, 8'hF0));
+    reg_expect(REG_TABLES_VALID, {24'h0, tables_valid_state}, "TABLES_VALID after the reload");
+    set_clamp(8'h00);
+    set_lookup_en(8'hFF);
+  endtask
+
+  // Change slice 0's tables and live copy while the east slices are off
+  task automatic change_while_off();
+    for (int i = 0; i < 3; i++) begin
+      endpoint_key_t key = fresh_endpoint();
+      ep_command(OP_EP_INSERT, key, 16'($urandom_range(1, 65535)));
+      endpoint_pool.push_back(key);
+    end
+    ep_command(OP_EP_INSERT, endpoint_pool[0], 16'($urandom_range(1, 65535)));
+    ep_command(OP_EP_DELETE, endpoint_pool[1], 16'h0);
+    range_command(OP_L1_WRITE, fanout - 1, word_operand($urandom));
+    command_issue(make_command(OP_SWAP, operand_state));
+    command_finish();
+  endtask
+
+  task automatic test_power();
+    endpoint_key_t src_key;
+    endpoint_key_t dst_key;
+    bit [15:0] source_group = 16'hF001;
+    bit [15:0] destination_group = 16'hF002;
+    segments = '{24'h00F0F0};
+    bring_up();
+    fast_registers(1);
+    power_up_east();
+    set_default_action(15'h0F0F);
+    clear_tables();
+
+    // Both range copies, a rule for every class they give, and traffic that shows the class
+    load_copy(8'h80, 0);
+    run_command(make_command(OP_SWAP, operand_state));
+    load_copy(8'h00, 4096);
+    src_key = fresh_endpoint();
+    dst_key = fresh_endpoint();
+    ep_command(OP_EP_INSERT, src_key, source_group);
+    ep_command(OP_EP_INSERT, dst_key, destination_group);
+    add_recipes(src_key, dst_key);
+    load_copy_rules(source_group, destination_group, 8'h80);
+    load_copy_rules(source_group, destination_group, 8'h00);
+    load_tables(6, 6);
+    fast_registers(0);
+    set_clamp(8'h00);
+    feed_slices(8'hFF);
+    set_lookup_en(8'hFF);
+    wait_streams(8'hFF);
+
+    // Each wake-up with the other live copy and the other release parity
+    for (int round = 0; round < 2; round++) begin
+      power_off_east();
+      change_while_off();
+      note($sformatf("live copy %0d while slices 4 to 7 are off", live));
+      power_on_east(1'(round));
+      wait_streams(8'hF0);
+      note($sformatf("slices 4 to 7 serve again with live copy %0d", live));
+      wait_cycles(200);
+    end
+    finish_test();
+  endtask
+
+  task automatic test_power_loss();
+    bit [31:0] data;
+    segments = '{24'h00DEAD};
+    bring_up();
+    start_traffic(8, 8, 8'hFF);
+    wait_cycles(200);
+
+    // The regulator trips while SW_ON is set
+    note("pwr_sw_good falls without a request");
+    forgive(8'hF0);
+    for (int s = 4; s < SLICES; s++)
+      stop_stream(s);
+    regulator_trip = 1;
+    @(negedge pwr_sw_good);
+    forgive(8'hF0);
+    power_good_state = 0;
+    lookup_en_state &= 8'h0F;
+    update_en_state &= 8'h0F;
+    hold_state |= 8'hF0;
+    clamp_state |= 8'hF0;
+    tables_valid_state &= 8'h0F;
+    refresh_serving();
+    settle_until = cycle + 8;
+    wait_cycles(8);
+    forgive(8'hF0);
+    wait_cycles(200);
+    regulator_trip = 0;
+    wait_power_good();
+    note("VDD_SW good again; slices 4 to 7 must stay isolated");
+    wait_cycles(300);
+    reg_read(REG_POWER, data);
+    if (!data[9] || !data[8] || !data[0])
+      fail($sformatf("POWER reads 0x%08h after the loss, expected SW_ON, GOOD and LOSS", data));
+    reg_expect(REG_CLAMP, 32'hF0, "CLAMP after the loss");
+    reg_expect(REG_RESET_HOLD, 32'hF0, "RESET_HOLD after the loss");
+    reg_expect(REG_LOOKUP_EN, 32'h0F, "LOOKUP_EN after the loss");
+    reg_expect(REG_UPDATE_EN, 32'h0F, "UPDATE_EN after the loss");
+    reg_expect(REG_TABLES_VALID, 32'h0F, "TABLES_VALID after the loss");
+    expect_refused(REG_LOOKUP_EN, 32'hFF, "lookup enable of unreloaded slices");
+
+    // Software clears the loss; the slices stay held until released and reloaded
+    reg_write(REG_POWER, 32'h201);
+    reg_read(REG_POWER, data);
+    if (data[9])
+      fail("POWER.LOSS did not clear");
+    reg_expect(REG_CLAMP, 32'hF0, "CLAMP after clearing the loss");
+    reg_expect(REG_RESET_HOLD, 32'hF0, "RESET_HOLD after clearing the loss");
+    wait_cycles(200);
+    finish_test();
+  endtask
+
+  task automatic test_apb_errors();
+    bit [31:0] data;
+    bit error;
+    endpoint_key_t key;
+    bit [11:0] unmapped[10] = '{12'h008, 12'h00C, 12'h038, 12'h03C, 12'h090, 12'h0FC, 12'hFFC, 12'h011, 12'h012,
+                                12'h043};
+    bit [11:0] read_only[7] = '{REG_ID, REG_CONFIG, REG_TABLES_VALID, REG_LIVE_COPY, REG_STATUS, REG_RESULT,
+                                REG_RESULT + 12'h2C};
+    bit [3:0] unknown_opcodes[3] = '{4'd0, 4'd14, 4'd15};
+    segments = '{24'h00E770};
+    bring_up();
+    check_reset_values();
+
+    // Addresses that are not registers, or not word aligned
+    foreach (unmapped[i]) begin
+      expect_read_error(unmapped[i], "unmapped address");
+      expect_refused(unmapped[i], 32'hFFFF_FFFF, "unmapped address");
+    end
+
+    // Read-only registers
+    foreach (read_only[i])
+      expect_refused(read_only[i], 32'hFFFF_FFFF, "read-only register");
+    reg_write(REG_POWER, 32'h100);
+    reg_read(REG_CMD, data);
+    foreach (read_only[i])
+      if (read_only[i] != REG_CONFIG)
+        reg_expect(read_only[i], read_only[i] == REG_ID ? ID_VALUE : 32'h0, "read-only register after a refused write");
+    reg_expect(REG_POWER, 32'h0, "POWER after a write of bit 8");
+
+    // Reload and lookup enable refused while tables are invalid
+    apb_transfer(1, REG_CMD, {16'h0, 8'hF0, 4'h0, OP_RELOAD}, data, error);
+    if (!error) begin
+      fail("a RELOAD while TABLES_VALID[0] is 0 completed without slverr");
+      do
+        reg_read(REG_STATUS, data);
+      while (data[0]);
+    end
+    expect_refused(REG_LOOKUP_EN, 32'h01, "lookup enable before a clear");
+
+    // Field widths and fixed bits
+    for (int i = 0; i < 8; i++)
+      reg_write(REG_OPERAND + 12'(4 * i), 32'hFFFF_FFFF);
+    for (int i = 0; i < 8; i++)
+      reg_expect(REG_OPERAND + 12'(4 * i), 32'hFFFF_FFFF, $sformatf("OPERAND%0d", i));
+    operand_state = '1;
+    reg_write(REG_DEFAULT_ACTION, 32'hFFFF_FFFF);
+    reg_expect(REG_DEFAULT_ACTION, 32'h7FFF, "DEFAULT_ACTION");
+    default_action = 15'h7FFF;
+    reg_write(REG_UPDATE_EN, 32'h0);
+    reg_expect(REG_UPDATE_EN, 32'h01, "UPDATE_EN bit 0");
+    update_en_state = 8'h01;
+    reg_write(REG_RESET_HOLD, 32'h0F);
+    reg_expect(REG_RESET_HOLD, 32'hFE, "RESET_HOLD bit 0 and bits 7:4 while GOOD is 0");
+    reg_write(REG_RESET_HOLD, 32'h00);
+    reg_write(REG_CLAMP, 32'h00);
+    reg_expect(REG_CLAMP, 32'hF0, "CLAMP while GOOD is 0");
+    set_update_en(8'h0F);
+
+    // Commands: unknown opcodes, a second CMD while busy, operands written while busy
+    reg_read(REG_STATUS, data);
+    foreach (unknown_opcodes[i])
+      expect_refused(REG_CMD, {28'h0, unknown_opcodes[i]}, "unknown opcode");
+    reg_expect(REG_STATUS, data, "STATUS after refused commands");
+    command_issue(make_command(OP_CLEAR, operand_state));
+    reg_read(REG_STATUS, data);
+    if (!data[0])
+      fail("STATUS.BUSY is 0 right after CMD");
+    expect_refused(REG_CMD, {28'h0, OP_EP_FIND}, "CMD while busy");
+    key = fresh_endpoint();
+    set_operands_now(endpoint_operand(key, 16'h0E77));
+    command_finish();
+    reg_expect(REG_TABLES_VALID, 32'h0F, "TABLES_VALID after the clear");
+    expect_refused(REG_LOOKUP_EN, 32'h11, "lookup enable of an invalid slice");
+    reg_expect(REG_LOOKUP_EN, 32'h00, "LOOKUP_EN after the refused write");
+    reg_write(REG_CMD, {28'h0, OP_EP_INSERT});
+    do
+      reg_read(REG_STATUS, data);
+    while (data[0]);
+    check_insert(ENDPOINT, key, 16'h0E77, decode_status(data));
+    collect_model_errors();
+    ep_command(OP_EP_FIND, key, 16'h0);
+    command_finish();
+    reg_expect(REG_RESULT, 32'h0E77, "RESULT0 of the find");
+  endtask
+
+  task automatic test_replace();
+    endpoint_key_t src_key;
+    endpoint_key_t dst_key;
+    endpoint_key_t blocker0;
+    endpoint_key_t blocker1;
+    contract_key_t rule;
+    bit [15:0] groups[4] = '{16'h7001, 16'h7002, 16'h7003, 16'h7004};
+    segments = '{24'h007E9A};
+    bring_up();
+    fast_registers(1);
+    power_up_east();
+    set_default_action(15'h0BAD);
+    clear_tables();
+
+    // The src_key key sits in way 1, behind two keys that fill its way 0 bucket
+    src_key = fresh_endpoint();
+    blocker0 = craft_endpoint(segments[0], 128'h11, bucket_of(ENDPOINT, src_key, 0), 8'h01);
+    blocker1 = craft_endpoint(segments[0], 128'h22, bucket_of(ENDPOINT, src_key, 0), 8'h02);
+    dst_key = fresh_endpoint();
+    ep_command(OP_EP_INSERT, blocker0, 16'h7101);
+    ep_command(OP_EP_INSERT, blocker1, 16'h7102);
+    ep_command(OP_EP_INSERT, src_key, groups[0]);
+    ep_command(OP_EP_INSERT, dst_key, 16'h7200);
+    add_recipes(src_key, dst_key);
+    add_recipes(blocker0, dst_key);
+    foreach (groups[i])
+      ct_command(OP_CT_INSERT, contract_key(groups[i], 16'h7200, 8'd6, 8'd0), 15'(16'h3000 + i));
+    fast_registers(0);
+    recipe_percent = 100;
+    set_clamp(8'h00);
+    feed_slices(8'hFF);
+    set_lookup_en(8'hFF);
+
+    // Replace the group of a present key, and the action of a present rule, with lookups in flight
+    for (int i = 1; i < 4; i++) begin
+      wait_cycles(60);
+      note($sformatf("replace of the source group with 0x%04h", groups[i]));
+      ep_command(OP_EP_INSERT, src_key, groups[i]);
+      command_finish();
+      if (!last_status.replaced || last_status.way != 1)
+        fail($sformatf("replace of a key in way 1: %s", status_text(last_status)));
+    end
+    rule = contract_key(groups[3], 16'h7200, 8'd6, 8'd0);
+    for (int i = 0; i < 3; i++) begin
+      wait_cycles(60);
+      note("replace of a rule's action");
+      ct_command(OP_CT_INSERT, rule, 15'(16'h3100 + i));
+      command_finish();
+    end
+    finish_test();
+  endtask
+
+  // Run selection and watchdog
+  initial begin
+    real period;
+    int seed = 1;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      clk_high = $floor(period * 500.0) / 1000.0;
+      clk_low = period - clk_high;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    case (test_name)
+      "workload":
+        test_workload();
+      "reset_clk":
+        test_reset_clk();
+      "reset_bus":
+        test_reset_bus();
+      "reset_apb":
+        test_reset_apb();
+      "relocation":
+        test_relocation();
+      "swap":
+        test_swap();
+      "reload":
+        test_reload();
+      "power":
+        test_power();
+      "power_loss":
+        test_power_loss();
+      "apb_errors":
+        test_apb_errors();
+      "replace":
+        test_replace();
+      default:
+        fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (results_checked == 0 && test_name != "apb_errors")
+      fail("no result was checked");
+    note($sformatf("%0d results, %0d commands, %0d bus words checked", results_checked, command_count, bus_words));
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d failures", failures);
+    $finish;
+  end
+
+  initial begin
+    #(250000.0);
+    fail("watchdog: the run did not finish in 250 us");
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
