@@ -29,6 +29,7 @@ MACRO_LIBS := $(MACROS:%=$(LIB_DIR)/%.lib)
 TECH_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VT_FLAVOURS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS := $(MACROS:%=$(KIT_DIR)/lef/%.lef)
+CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Flops map to DFFHQN, whose scan twin is SDFH, and the smallest cells
 # and the delay cells stay out as in the kit's own flow.
@@ -42,9 +43,10 @@ export KIT_DIR TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE THREADS EXTRA_LEFS EXTRA_L
 export FLOW_DIR := flow
 export LIB_FILES := $(CELL_LIBS) $(MACRO_LIBS)
 
-# Open tools for the checks and pictures
+# Open tools for the checks, pictures and GDS
 CHECK_RUN = openroad -no_splash -exit
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+GDS_RUN = $(or $(PYTHON_EXE),python3) flow/merge_gds.py
 
 # RTL
 # The slice's files are those that sign-off reads for it.
@@ -62,6 +64,8 @@ SLICE_PARAMETERS := $(if $(L1_FANOUT),L1_FANOUT=$(L1_FANOUT))
 .PHONY: function-check function-slice function-mahseer mahseer-early
 .PHONY: all check model check-scripts check-flow slice slice-ci slice-synth slice-floorplan slice-pdn slice-place \
   slice-check slice-check-placed slice-equivalence slice-early slice-size slice-abstract slice-picture \
+  slice-cts slice-route-global slice-route-detail slice-final slice-gds slice-handoff \
+  slice-routed-picture slice-power-libs slice-route slice-signoff \
   mahseer mahseer-synth mahseer-place mahseer-check mahseer-bumps mahseer-picture check-supplies \
   clean-slice clean-mahseer FORCE
 
@@ -212,6 +216,94 @@ $(SLICE)/mahseer_slice.lef $(SLICE)/mahseer_slice_ss.lib $(SLICE)/mahseer_slice_
 	  LIB_FILES="$(call corner_libs,TT)" $(call layout,slice,abstract,4_abstract_tt)
 	DESIGN_TOP=mahseer_slice SDC_FILE=constraints/slice/views.sdc VIEW_CORNER=ff \
 	  LIB_FILES="$(call corner_libs,FF)" $(call layout,slice,abstract,4_abstract_ff)
+
+# Clock tree and routing
+# These stages repair at the slow and the fast corner together.
+SLICE_ROUTE_ENV := $(SLICE_ENV) FAST_LIB_FILES="$(call corner_libs,FF)"
+
+slice-cts: $(SLICE)/4_1_cts.odb
+
+$(SLICE)/4_1_cts.sum: $(SLICE)/3_3_place_detail.odb $(SDC_INPUTS) flow/common.tcl \
+    flow/slice/settings.tcl flow/slice/cts.tcl FORCE
+	$(call stamp,$(SLICE_SDC))
+$(SLICE)/4_1_cts.odb: $(SLICE)/4_1_cts.sum
+	$(SLICE_ROUTE_ENV) $(call layout,slice,cts,4_1_cts)
+
+slice-route-global: $(SLICE)/5_1_route_global.odb
+
+$(SLICE)/5_1_route_global.sum: $(SLICE)/4_1_cts.odb $(SDC_INPUTS) flow/common.tcl \
+    flow/slice/settings.tcl flow/slice/route_global.tcl FORCE
+	$(call stamp,$(SLICE_SDC))
+$(SLICE)/5_1_route_global.odb: $(SLICE)/5_1_route_global.sum
+	$(SLICE_ROUTE_ENV) $(call layout,slice,route_global,5_1_route_global)
+
+slice-route-detail: $(SLICE)/5_2_route_detail.odb
+
+$(SLICE)/5_2_route_detail.sum: $(SLICE)/5_1_route_global.odb $(SDC_INPUTS) flow/common.tcl \
+    flow/slice/settings.tcl flow/slice/route_detail.tcl FORCE
+	$(call stamp,$(SLICE_SDC))
+$(SLICE)/5_2_route_detail.odb: $(SLICE)/5_2_route_detail.sum
+	$(SLICE_ROUTE_ENV) $(call layout,slice,route_detail,5_2_route_detail)
+
+# The final database, DEF, netlist, SDC and SPEF
+slice-final: $(SLICE)/6_final.odb
+
+$(SLICE)/6_final.sum: $(SLICE)/5_2_route_detail.odb $(SDC_INPUTS) flow/common.tcl \
+    flow/slice/settings.tcl flow/slice/final.tcl FORCE
+	$(call stamp,$(SLICE_SDC))
+$(SLICE)/6_final.odb: $(SLICE)/6_final.sum
+	$(SLICE_ROUTE_ENV) $(call layout,slice,final,6_final)
+
+# GDS of the routed slice, with the kit's cell layouts; the fakerams have
+# none and stay empty cells.
+slice-gds: $(SLICE)/6_final.gds
+$(SLICE)/6_final.gds: $(SLICE)/6_final.odb flow/merge_gds.py
+	$(GDS_RUN) --tech $(KIT_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) \
+	  $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fakeram.*' $(SLICE)/6_final.def $@ \
+	  2>&1 | tee $(SLICE)/logs/6_final_gds.log
+
+# Views of the routed slice for hand-off: GDS, LEF, Liberty and SPEF at
+# SS, TT and FF, netlist and SDC
+HANDOFF := $(SLICE)/handoff
+slice-handoff: $(HANDOFF)/mahseer_slice.gds $(HANDOFF)/mahseer_slice.v $(HANDOFF)/mahseer_slice.sdc \
+  $(HANDOFF)/mahseer_slice.lef
+
+$(SLICE)/7_views.sum: $(SLICE)/6_final.odb $(SDC_INPUTS) flow/common.tcl flow/slice/views.tcl FORCE
+	$(call stamp)
+$(HANDOFF)/mahseer_slice.lef $(foreach corner,ss tt ff,$(HANDOFF)/mahseer_slice_$(corner).lib \
+    $(HANDOFF)/mahseer_slice_$(corner).spef) &: $(SLICE)/7_views.sum
+	DESIGN_TOP=mahseer_slice SDC_FILE=constraints/slice/views.sdc VIEW_CORNER=ss VIEWS=$(HANDOFF) \
+	  $(call layout,slice,views,7_views_ss)
+	DESIGN_TOP=mahseer_slice SDC_FILE=constraints/slice/views.sdc VIEW_CORNER=tt VIEWS=$(HANDOFF) \
+	  LIB_FILES="$(call corner_libs,TT)" $(call layout,slice,views,7_views_tt)
+	DESIGN_TOP=mahseer_slice SDC_FILE=constraints/slice/views.sdc VIEW_CORNER=ff VIEWS=$(HANDOFF) \
+	  LIB_FILES="$(call corner_libs,FF)" $(call layout,slice,views,7_views_ff)
+
+$(HANDOFF)/mahseer_slice.gds: $(SLICE)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/mahseer_slice.v: $(SLICE)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(SLICE)/6_final.v $@
+$(HANDOFF)/mahseer_slice.sdc: $(SLICE)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(SLICE)/6_final.sdc $@
+
+slice-routed-picture: $(SLICE)/slice_routed.png
+$(SLICE)/slice_routed.png: $(SLICE)/6_final.odb flow/picture.tcl
+	DEF_FILE=$(SLICE)/6_final.def IMAGE=$@ $(PICTURE_RUN) flow/picture.tcl \
+	  2>&1 | tee $(SLICE)/logs/picture_routed.log
+
+# Fakeram Liberty without internal power, for the power and drop checks
+MACRO_POWER_LIBS := $(MACROS:%=$(SLICE)/power_libs/%.lib)
+slice-power-libs: $(MACRO_POWER_LIBS)
+$(MACRO_POWER_LIBS) &: scripts/macro_power_libs.py $(MACRO_LIBS)
+	python3 scripts/macro_power_libs.py $(SLICE)/power_libs $(MACRO_LIBS)
+
+# The whole sign-off of the routed slice, one run at a time on this machine
+slice-route: $(SLICE)/6_final.gds slice-routed-picture slice-handoff
+slice-signoff: slice-route slice-power-libs
+	signoff run signoff/slice.toml -D macro_power_libs=$(SLICE)/power_libs --out $(BUILD)/signoff/slice.full
 
 # --- top ---
 

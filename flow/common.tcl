@@ -67,6 +67,65 @@ proc read_stage {name} {
   set_dont_use $::env(DONT_USE)
 }
 
+# Load a saved stage at the slow and the fast corner
+# Repairs after the clock tree must hold at both, so the fast libraries
+# (FAST_LIB_FILES, with the macros' only view again) are read beside the
+# slow ones. Set ::clock_tree_built first where the tree exists.
+proc read_stage_corners {name} {
+  flow_step "reading $name at the slow and fast corners"
+  define_corners slow fast
+  foreach lib [concat $::env(LIB_FILES) $::env(EXTRA_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+  read_db $::env(RESULTS)/$name.odb
+  read_checked_sdc $::env(SDC_FILE)
+  source $::env(KIT_DIR)/setRC.tcl
+  set_extraction_rules_file $::env(KIT_DIR)/rcx_patterns.rules
+  set_dont_use $::env(DONT_USE)
+}
+
+# Report setup and hold at each corner, and each clock's worst setup slack
+# against its limit
+proc report_corner_timing {report limits} {
+  foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1 > $report.$corner.max
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1 > $report.$corner.min
+  }
+  set worst [dict create]
+  foreach side {max min} {
+    foreach corner {slow fast} {
+      foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] {
+        set clock [$path endpoint_clock]
+        set name [expr {$clock eq "NULL" || $clock eq "" ? "unclocked" : [get_name $clock]}]
+        set slack [expr {[$path slack] * 1e12}]
+        set check [expr {$side eq "max" ? "setup" : "hold"}]
+        puts [format "timing: worst %s path at %s %s to %s, %.1f ps (%s)" $check $corner \
+          [get_full_name [$path startpoint]] [get_full_name [$path endpoint]] $slack $name]
+        if {$side eq "max" && (![dict exists $worst $name] || $slack < [dict get $worst $name])} {
+          dict set worst $name $slack
+        }
+      }
+    }
+  }
+  dict for {name slack} $worst {
+    set verdict ""
+    if {[dict exists $limits $name]} {
+      set limit [dict get $limits $name]
+      set verdict [expr {$slack >= $limit ? ", within $limit ps" : ", MISSES $limit ps"}]
+    }
+    puts [format "timing: %s worst setup slack %.1f ps%s" $name $slack $verdict]
+  }
+  puts [format "timing: setup %.1f ps, hold %.1f ps over both corners" \
+    [worst_slack -max] [worst_slack -min]]
+  report_tns
+  report_tns -min
+}
+
 proc write_stage {name} {
   flow_step "writing $name"
   write_db $::env(RESULTS)/$name.odb
@@ -133,10 +192,11 @@ proc block_macros {} {
   return $macros
 }
 
-# Stop on a macro outside the core, on another macro, turned or loose
-proc check_macros {orientations} {
+# Stop on a macro outside the core (or the die), on another macro, turned
+# or loose
+proc check_macros {orientations {within core}} {
   set block [ord::get_db_block]
-  set core [$block getCoreArea]
+  set area [expr {$within eq "die" ? [$block getDieArea] : [$block getCoreArea]}]
   set macros [block_macros]
   set faults 0
   foreach macro $macros {
@@ -151,9 +211,9 @@ proc check_macros {orientations} {
       puts "macro $name stands in [$macro getOrient]"
       incr faults
     }
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
-        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-      puts "macro $name lies outside the core"
+    if {[$box xMin] < [$area xMin] || [$box yMin] < [$area yMin] ||
+        [$box xMax] > [$area xMax] || [$box yMax] > [$area yMax]} {
+      puts "macro $name lies outside the $within"
       incr faults
     }
     if {[$macro getPlacementStatus] ne "FIRM" && [$macro getPlacementStatus] ne "LOCKED"} {

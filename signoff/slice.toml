@@ -1,9 +1,21 @@
 include = "signoff/slice.limits.toml"
 design = "designs/slice.json"
 
+# Macro Liberty for the typical corner, which power and drop use. The
+# whole run from the Makefile points it at run-time copies without
+# internal power (make slice-power-libs), since macro_mw below already
+# holds each macro's power.
+[vars]
+macro_power_libs = "$FLOW_HOME/platforms/asap7/lib/NLDM"
+
 [files]
 synth = "build/slice/1_synth.v"
-def = "build/slice/3_3_place_detail.def"
+def = "build/slice/6_final.def"
+gds = "build/slice/6_final.gds"
+
+# SRAM power at full rate, from the specification
+[power]
+macro_mw = { fakeram_256x128 = 3.0, fakeram_256x64 = 1.8, fakeram7_64x256 = 2.6, fakeram7_256x32 = 1.0 }
 
 [[mode]]
 name = "func"
@@ -48,15 +60,19 @@ load_ff = 5.0
 
 [[macro]]
 name = "fakeram_256x128"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib", typical = "$macro_power_libs/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib", typical = "$macro_power_libs/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib", typical = "$macro_power_libs/fakeram7_256x32.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib", typical = "$macro_power_libs/fakeram7_64x256.lib" }
 model = ["rtl/models/fakeram7_64x256.sv"]
 
 [[inserted]]
