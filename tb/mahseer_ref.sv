@@ -89,7 +89,7 @@ package mahseer_ref;
     bit [14:0] action;
   } outcome_t;
 
-  // Every outcome a descriptor may show, one for each combination of open changes
+  // Expected outcomes, one for each combination of open changes
   typedef struct {
     descriptor_t desc;
     longint      accept_cycle;
@@ -114,7 +114,7 @@ package mahseer_ref;
     CHANGE_COPY
   } change_kind_t;
 
-  // A table change whose update slot the bench does not know beforehand
+  // Table change of unknown slot
   typedef struct {
     change_kind_t kind;
     bit [151:0]   key;
@@ -209,7 +209,7 @@ package mahseer_ref;
     return key_hash(key, key_bytes(tbl), way);
   endfunction
 
-  // Both cuckoo tables as software sees them, with the placement while it is known
+  // Table contents and placement
   bit [15:0]  contents[2][bit [151:0]];
   bit         placement_known[2];
   bit         used[2][2][BUCKETS][2];
@@ -256,7 +256,7 @@ package mahseer_ref;
     live = 0;
   endfunction
 
-  // What CLEAR leaves
+  // Clear everything
   function automatic void clear_all();
     clear_table(ENDPOINT);
     clear_table(CONTRACT);
@@ -304,7 +304,7 @@ package mahseer_ref;
     return count;
   endfunction
 
-  // Shortest relocation path by breadth-first search, -1 when none
+  // Find the shortest relocation path
   function automatic int shortest_path(int tbl, bit [151:0] key);
     int queue_way[$];
     int queue_bucket[$];
@@ -352,7 +352,8 @@ package mahseer_ref;
     return -1;
   endfunction
 
-  // Rebuild the placement after a relocating insert, from the slot the new key took
+  // Rebuild the placement after a relocating insert. Every choice of slots along the path is tried, and
+  // the placement becomes unknown when more than one fits.
   function automatic void follow_moves(int tbl, bit [151:0] key, int way, int slot, int bucket, int moves);
     int solutions = 0;
     int chosen = 0;
@@ -414,7 +415,7 @@ package mahseer_ref;
     end
   endfunction
 
-  // One bucket row as READ returns it
+  // Encode a bucket row
   function automatic bit [383:0] table_row(int tbl, int way, int bucket);
     bit [383:0] row = '0;
     for (int s = 0; s < 2; s++)
@@ -435,12 +436,14 @@ package mahseer_ref;
     if (status.bucket != bucket_of(tbl, key, status.way))
       errors.push_back($sformatf("%s %s reported bucket %0d in way %0d, hash gives %0d", table_name(tbl), what,
                                  status.bucket, status.way, bucket_of(tbl, key, status.way)));
-    if (placement_known[tbl] && locate(tbl, key, w, s, b) && (status.way != w || status.slot != s || status.bucket != b))
-      errors.push_back($sformatf("%s %s reported way %0d slot %0d bucket %0d, first copy is at way %0d slot %0d bucket %0d",
-                                 table_name(tbl), what, status.way, status.slot, status.bucket, w, s, b));
+    if (placement_known[tbl] && locate(tbl, key, w, s, b) &&
+        (status.way != w || status.slot != s || status.bucket != b))
+      errors.push_back($sformatf("%s %s reported way %0d slot %0d bucket %0d, %s",
+                                 table_name(tbl), what, status.way, status.slot, status.bucket,
+                                 $sformatf("first copy is at way %0d slot %0d bucket %0d", w, s, b)));
   endfunction
 
-  // Check an insert outcome and apply it
+  // Check and apply an insert
   function automatic void check_insert(int tbl, bit [151:0] key, bit [15:0] value, status_t status);
     bit was_present = contents[tbl].exists(key);
     int path = placement_known[tbl] ? shortest_path(tbl, key) : -2;
@@ -505,7 +508,7 @@ package mahseer_ref;
     end
   endfunction
 
-  // Check a delete outcome and apply it
+  // Check and apply a delete
   function automatic void check_delete(int tbl, bit [151:0] key, status_t status);
     string name = table_name(tbl);
     if (!contents[tbl].exists(key)) begin
@@ -524,7 +527,7 @@ package mahseer_ref;
           used[tbl][w][bucket_of(tbl, key, w)][s] = 0;
   endfunction
 
-  // Check a find outcome
+  // Check a find
   function automatic void check_find(int tbl, bit [151:0] key, status_t status, bit [31:0] result);
     string name = table_name(tbl);
     bit [31:0] mask = (32'h1 << value_bits(tbl)) - 1;
@@ -554,7 +557,7 @@ package mahseer_ref;
     return classes[copy][interval / 4][8 * (interval % 4) +: 8];
   endfunction
 
-  // Expected RESULT0-11 of a READ; returns 0 where the model cannot tell
+  // Predict a READ where the model can
   function automatic bit read_row(bit [2:0] table_code, bit [7:0] index, output bit [383:0] row);
     row = '0;
     case (table_code)
@@ -583,7 +586,7 @@ package mahseer_ref;
     return 1;
   endfunction
 
-  // Open a change at the start of the command that makes it
+  // Open a change
   function automatic int open_change(change_kind_t kind, bit [151:0] key, bit new_present, bit [15:0] new_value,
                                      longint cycle, bit [7:0] reach);
     change_t item;
@@ -618,7 +621,7 @@ package mahseer_ref;
     endcase
   endfunction
 
-  // Commit or drop a change once its command has finished
+  // Close a change
   function automatic void close_change(int id, bit final_variant, longint cycle);
     changes[id].closed = 1;
     changes[id].final_variant = final_variant;
@@ -634,7 +637,7 @@ package mahseer_ref;
     if (!final_variant)
       foreach (observations[i])
         if (observations[i].change_id == id && observations[i].variant)
-          errors.push_back($sformatf("slice %0d saw %s in the descriptor accepted at cycle %0d, but the command changed nothing",
+          errors.push_back($sformatf("slice %0d saw %s at cycle %0d, but the command changed nothing",
                                      observations[i].slice, change_text(id), observations[i].accept_cycle));
   endfunction
 
@@ -672,7 +675,7 @@ package mahseer_ref;
     return outcome;
   endfunction
 
-  // Predict a descriptor at its acceptance
+  // Predict a descriptor at acceptance
   function automatic void predict(ref expectation_t item);
     int count = active.size() > MAX_CHANGES ? MAX_CHANGES : active.size();
     item.change_count = count;
@@ -692,7 +695,7 @@ package mahseer_ref;
     observations.push_back(observation);
     if (variant) begin
       if (accept_cycle <= changes[id].last_old)
-        errors.push_back($sformatf("slice %0d saw %s at cycle %0d, but a descriptor accepted at cycle %0d still saw the old state",
+        errors.push_back($sformatf("slice %0d saw %s at cycle %0d, but one accepted at cycle %0d saw the old state",
                                    slice, change_text(id), accept_cycle, changes[id].last_old));
       if (accept_cycle < changes[id].first_new)
         changes[id].first_new = accept_cycle;
@@ -701,14 +704,14 @@ package mahseer_ref;
                                    slice, change_text(id), accept_cycle));
     end else begin
       if (accept_cycle >= changes[id].first_new)
-        errors.push_back($sformatf("slice %0d saw the state before %s at cycle %0d, after a descriptor accepted at cycle %0d saw it",
+        errors.push_back($sformatf("slice %0d saw the state before %s at cycle %0d, after cycle %0d saw it",
                                    slice, change_text(id), accept_cycle, changes[id].first_new));
       if (accept_cycle > changes[id].last_old)
         changes[id].last_old = accept_cycle;
     end
   endfunction
 
-  // Record which side of each open change a result showed
+  // Record what a result showed
   function automatic void observe(int slice, expectation_t item, int matched_worlds);
     for (int i = 0; i < item.change_count; i++) begin
       bit seen_old = 0;
@@ -725,7 +728,7 @@ package mahseer_ref;
     end
   endfunction
 
-  // Drop a change whose command a reset cut short; its key may or may not have changed
+  // Drop a change cut short by a reset
   function automatic void abandon_change(int id);
     foreach (active[i])
       if (active[i] == id) begin
@@ -735,7 +738,7 @@ package mahseer_ref;
     forget_change(id);
   endfunction
 
-  // Take the placement of one bucket row from what READ returned
+  // Learn placement from a READ row
   function automatic void learn_row(int tbl, int way, int bucket, bit [383:0] row);
     for (int s = 0; s < 2; s++) begin
       bit valid;
@@ -753,7 +756,7 @@ package mahseer_ref;
       used[tbl][way][bucket][s] = valid;
       held[tbl][way][bucket][s] = valid ? key : '0;
       if (valid && (!contents[tbl].exists(key) || contents[tbl][key] != value))
-        errors.push_back($sformatf("%s way %0d bucket %0d slot %0d holds key 0x%038h value 0x%04h, which the model does not have",
+        errors.push_back($sformatf("%s way %0d bucket %0d slot %0d holds unknown key 0x%038h value 0x%04h",
                                    table_name(tbl), way, bucket, s, key, value));
       if (valid && bucket_of(tbl, key, way) != bucket)
         errors.push_back($sformatf("%s way %0d bucket %0d slot %0d holds a key that hashes to bucket %0d",
@@ -761,7 +764,7 @@ package mahseer_ref;
     end
   endfunction
 
-  // Drop a change and its observations once they have been checked
+  // Forget a checked change
   function automatic void forget_change(int id);
     observation_t kept[$];
     foreach (observations[i])

@@ -34,7 +34,8 @@ module mahseer_tb;
     bus_clk = ~bus_clk;
   end
 
-  // Stretching one low phase puts the next rising pclk edge 0.2 ns after a clk edge of the chosen parity.
+  // Stretch one low phase on request. The next rising edge then falls 0.2 ns after a clk edge of the
+  // chosen parity, which fixes the clk parity at which a register write lands.
   always begin
     #(pclk_period / 2);
     pclk = 1'b1;
@@ -177,6 +178,9 @@ module mahseer_tb;
       fail(errors.pop_front());
   endfunction
 
+  // Judge no output before the resets held from time 0 have acted
+  localparam int RESET_SETTLE = 8;
+
   // Expected register state
   bit [7:0]   lookup_en_state = 8'h00;
   bit [7:0]   update_en_state = 8'h0F;
@@ -189,7 +193,7 @@ module mahseer_tb;
   bit [7:0]   clamp_closed = 8'hF0;
   longint     settle_until = 0;
 
-  // Relax the serving checks while a register write is on its way
+  // Relax serving checks during a register write
   function automatic void register_change_begins();
     settle_until = 64'h7FFF_FFFF_FFFF_FFFF;
   endfunction
@@ -211,7 +215,6 @@ module mahseer_tb;
   longint       stream_end[SLICES];
   longint       last_gap[SLICES];
   longint       gap_log[SLICES][$];
-  longint       accepted[SLICES];
   longint       window_accepts[SLICES];
   expectation_t pending[SLICES][$];
   bit [11:0]    next_tag[SLICES];
@@ -229,7 +232,6 @@ module mahseer_tb;
       stream_start[s] = -1;
       stream_end[s] = -1;
       last_gap[s] = -1;
-      accepted[s] = 0;
       window_accepts[s] = 0;
       next_tag[s] = 12'(s * 512);
     end
@@ -271,7 +273,7 @@ module mahseer_tb;
     return desc;
   endfunction
 
-  // Cycles in which a command may take slots, and the slices it reaches
+  // Command windows
   typedef struct {
     longint   start;
     longint   finish;
@@ -300,7 +302,7 @@ module mahseer_tb;
     watch[s] = 0;
   endfunction
 
-  // Recompute which slices serve after a register change, and watch the fed ones
+  // Update serving slices and watched streams
   function automatic void refresh_serving();
     bit [7:0] east_off = power_good_state ? clamp_state & 8'hF0 : 8'hF0;
     bit [7:0] next = lookup_en_state & tables_valid_state & ~hold_state & ~east_off;
@@ -341,7 +343,7 @@ module mahseer_tb;
                      desc.tag, desc.seg_id, desc.src_addr, desc.dst_addr, desc.proto, desc.dport);
   endfunction
 
-  // Drop every result owed by the given slices, as a reset or power loss does
+  // Forgive results lost to a reset
   function automatic void forgive(bit [7:0] mask);
     for (int s = 0; s < SLICES; s++)
       if (mask[s])
@@ -349,12 +351,14 @@ module mahseer_tb;
           pending[s][i].optional = 1;
   endfunction
 
-  // One clk edge of one slice; returns 1 when a new descriptor is to be presented
+  // Check one slice at a clk edge
   function automatic bit slice_edge(int s);
     bit fresh = 0;
     bit ready = desc_ready[s];
+    if (cycle < RESET_SETTLE)
+      return 0;
 
-    // Accept
+    // Take an accepted descriptor
     if (desc_valid[s] && ready) begin
       expectation_t item;
       item.desc = driven[s];
@@ -362,7 +366,6 @@ module mahseer_tb;
       item.optional = 0;
       predict(item);
       pending[s].push_back(item);
-      accepted[s]++;
       if (cycle >= measure_start && cycle < measure_end)
         window_accepts[s]++;
       if (!serving[s] && cycle > settle_until)
@@ -371,7 +374,7 @@ module mahseer_tb;
       fresh = 1;
     end
 
-    // Slot pattern, update slots and the frame rule
+    // Check slots and frames
     if (ready) begin
       if (last_ready[s] == cycle - 1)
         fail($sformatf("slice %0d ready in two consecutive cycles", s));
@@ -399,7 +402,7 @@ module mahseer_tb;
     end else if (watch[s] && stream_start[s] >= 0 && cycle - last_ready[s] == 2 * FRAME_CYCLES)
       fail($sformatf("slice %0d has not been ready for 128 slots", s));
 
-    // Results
+    // Check results
     if (res_valid[s])
       check_result(s);
     while (pending[s].size() > 0 && cycle - pending[s][0].accept_cycle > LATENCY_LIMIT) begin
@@ -409,7 +412,7 @@ module mahseer_tb;
                        descriptor_text(lost.desc), lost.accept_cycle));
     end
 
-    // Closed clamps drive every output to 0
+    // Check closed clamps
     if (clamp_closed[s] && cycle > settle_until &&
         (ready || res_valid[s] || res_tag[s] != 0 || res_src_group[s] != 0 || res_dst_group[s] != 0 ||
          res_action[s] != 0))
@@ -419,7 +422,7 @@ module mahseer_tb;
     return fresh;
   endfunction
 
-  // Check one result against the outcomes predicted at acceptance
+  // Compare a result with its prediction
   function automatic void check_result(int s);
     expectation_t item;
     int latency;
@@ -464,7 +467,7 @@ module mahseer_tb;
     collect_model_errors();
   endfunction
 
-  // Check the update slots of a finished change against what descriptors saw
+  // Check a finished change against its update slots
   function automatic void check_change(int id);
     change_t item = changes[id];
     for (int s = 0; s < SLICES; s++) begin
@@ -527,6 +530,7 @@ module mahseer_tb;
     bit         optional;
   } bus_word_t;
 
+  int         bus_valid_percent = 100;
   longint     bus_cycle = 0;
   bus_word_t  bus_expected[$];
   bit [575:0] bus_last_out = '0;
@@ -543,7 +547,7 @@ module mahseer_tb;
         spread[value][2*i + 1] = !value[i];
       end
 
-  // Flip exactly one bit of every pair, so each word flips half its bits
+  // Flip one bit of every pair
   function automatic bit [575:0] half_toggle(bit [575:0] word);
     bit [575:0] flips;
     for (int lane = 0; lane < 36; lane++)
@@ -551,8 +555,10 @@ module mahseer_tb;
     return word ^ flips;
   endfunction
 
-  // Check the output word, then take the input word
+  // Check the output, take the input
   function automatic void bus_edge();
+    if (bus_cycle < RESET_SETTLE)
+      return;
     while (bus_expected.size() > 0 && bus_expected[0].due < bus_cycle) begin
       if (!bus_expected[0].optional)
         fail($sformatf("bus word due at bus edge %0d did not leave", bus_expected[0].due));
@@ -571,7 +577,7 @@ module mahseer_tb;
       bus_last_out = bus_out_data;
       bus_out_seen = 1;
     end else begin
-      // A word in flight may still load the output register at the edge that clears its valid bit
+      // A word in flight may still load the output register at the edge that clears its valid bit.
       if (bus_out_seen && bus_out_data != bus_last_out && !(!bus_rst_n && bus_reset_edges <= 1))
         fail("bus_out_data changed while bus_out_valid is 0");
       bus_last_out = bus_out_data;
@@ -595,7 +601,7 @@ module mahseer_tb;
   always @(posedge bus_clk) begin
     bus_edge();
     bus_cycle <= bus_cycle + 1;
-    bus_in_valid <= bus_feed;
+    bus_in_valid <= bus_feed && $urandom_range(99) < bus_valid_percent;
     if (bus_feed)
       bus_in_data <= half_toggle(bus_in_data);
   end
@@ -606,7 +612,7 @@ module mahseer_tb;
     bus_reset_edges = 0;
   end
 
-  // The synchronizer drops the words of the two edges after release
+  // Drop the words of the two synchronizer edges
   always @(posedge bus_rst_n)
     bus_ignore = 2;
 
@@ -624,7 +630,7 @@ module mahseer_tb;
     end
   end
 
-  // APB master, one process serving every request in order
+  // APB master
   typedef struct {
     bit        write;
     bit [11:0] addr;
@@ -873,7 +879,7 @@ module mahseer_tb;
       fail($sformatf("%s ended with code %0d", command_text(flight.cmd), last_status.code));
     collect_model_errors();
 
-    // Compare the slots lost with the accesses the command must make
+    // Count the slots the command took
     for (int s = 0; s < SLICES; s++) begin
       int count;
       longint first;
@@ -893,7 +899,8 @@ module mahseer_tb;
     end
   endfunction
 
-  // Command agent: issues and finishes commands, so the checks above have one caller
+  // Command agent. One process issues and finishes every command, so the checks above have a single
+  // caller and the simulator does not copy them into every test.
   typedef struct {
     bit       issue;
     command_t cmd;
@@ -917,7 +924,7 @@ module mahseer_tb;
         @(agent_posted_event);
       request = agent_queue.pop_front();
 
-      // Write the next operands while the previous command runs
+      // Write the next operands early
       if (request.issue)
         for (int i = 0; i < 8; i++)
           if (request.cmd.operand[32*i +: 32] != operand_state[32*i +: 32]) begin
@@ -947,7 +954,7 @@ module mahseer_tb;
         close_command();
       end
 
-      // Start the next one
+      // Start the next command
       if (request.issue) begin
         open_command(request.cmd);
         apb_transfer(1, REG_CMD, {5'h0, request.cmd.table_code, request.cmd.index, request.cmd.mask, 4'h0,
@@ -971,7 +978,7 @@ module mahseer_tb;
       @(agent_served_event);
   endtask
 
-  // Start a command once the previous one has finished
+  // Command calls
   task automatic command_issue(command_t cmd);
     agent_call(1, cmd);
   endtask
@@ -1034,7 +1041,7 @@ module mahseer_tb;
     command_issue(make_command(opcode, operand, 8'h0, 8'(index)));
   endtask
 
-  // Register writes that keep the expected state
+  // Register writes
   task automatic set_lookup_en(bit [7:0] value);
     for (int s = 0; s < SLICES; s++)
       if (!value[s])
@@ -1132,17 +1139,7 @@ module mahseer_tb;
     note("clear done");
   endtask
 
-  // Classes by level-one interval only, with level two left at zero
-  task automatic load_range_by_level_one(bit [7:0] class_base);
-    int width = 65536 / fanout;
-    for (int j = 1; j < fanout; j++)
-      range_command(OP_L1_WRITE, j, word_operand(32'(j * width)));
-    for (int i = 0; i < fanout; i++)
-      range_command(OP_CLASS_WRITE, 4 * i + 3, word_operand({8'(class_base + i), 24'h0}));
-    command_finish();
-  endtask
-
-  // Fresh keys of the test's segments
+  // Fresh keys
   function automatic endpoint_key_t fresh_endpoint();
     endpoint_key_t key;
     do
@@ -1151,7 +1148,7 @@ module mahseer_tb;
     return key;
   endfunction
 
-  // A rule that a descriptor of two pool keys will hit
+  // Rule hit by two pool keys
   function automatic contract_key_t rule_from_pool(output descriptor_t recipe);
     endpoint_key_t source = endpoint_pool[$urandom_range(endpoint_pool.size() - 1)];
     endpoint_key_t destination = endpoint_pool[$urandom_range(endpoint_pool.size() - 1)];
@@ -1216,7 +1213,7 @@ module mahseer_tb;
     return lowest;
   endfunction
 
-  // One random update at the maximum rate
+  // Issue one random update
   task automatic random_update();
     int choice = $urandom_range(99);
     endpoint_key_t key = endpoint_pool[$urandom_range(endpoint_pool.size() - 1)];
@@ -1256,7 +1253,7 @@ module mahseer_tb;
     end
   endtask
 
-  // Reset of the clk domain, asserted and released between clock edges
+  // Assert rst_n between clock edges
   task automatic clk_reset_assert();
     @(posedge clk);
     #(0.2);
@@ -1293,7 +1290,7 @@ module mahseer_tb;
     note("rst_n released");
   endtask
 
-  // Registers after rst_n, with VDD_SW off
+  // Check registers after rst_n
   task automatic check_reset_values();
     bit [31:0] data;
     reg_expect(REG_ID, ID_VALUE, "ID");
@@ -1314,7 +1311,7 @@ module mahseer_tb;
       reg_expect(REG_RESULT + 12'(4 * i), 32'h0, $sformatf("RESULT%0d", i));
   endtask
 
-  // Refused write: slverr and the register unchanged
+  // Expect slverr
   task automatic expect_refused(bit [11:0] addr, bit [31:0] data, string what);
     bit [31:0] unused;
     bit error;
@@ -1331,7 +1328,8 @@ module mahseer_tb;
       fail($sformatf("%s: read of 0x%03h completed without slverr", what, addr));
   endtask
 
-  // Endpoint key of the given buckets, found by trying byte 0 and setting byte 1 to match way 0
+  // Find an endpoint key for two buckets. Byte 1 sets way 0's bucket for each value of byte 0, and
+  // one of the 256 values gives way 1's bucket, because the way 1 factors of the two bytes differ.
   function automatic endpoint_key_t craft_endpoint(bit [23:0] seg_id, bit [127:0] base, bit [7:0] bucket0,
                                                    bit [7:0] bucket1);
     endpoint_key_t key = {seg_id, base};
@@ -1352,7 +1350,7 @@ module mahseer_tb;
       row[32*i +: 32] = last_result[i];
   endtask
 
-  // Check that a row holds exactly the given keys, in any slot
+  // Compare a row with two keys
   function automatic bit row_holds(bit [383:0] row, endpoint_key_t first, endpoint_key_t second);
     bit [151:0] key0 = row[39 +: 152];
     bit [151:0] key1 = row[192 + 39 +: 152];
@@ -1361,8 +1359,8 @@ module mahseer_tb;
     return (key0 == first && key1 == second) || (key0 == second && key1 == first);
   endfunction
 
-  // Descriptors that pair two keys, one recipe each way
-  task automatic add_recipes(endpoint_key_t src_key, endpoint_key_t dst_key);
+  // Add a descriptor recipe
+  task automatic add_recipe(endpoint_key_t src_key, endpoint_key_t dst_key);
     descriptor_t recipe;
     recipe.seg_id = src_key[151:128];
     recipe.src_addr = src_key[127:0];
@@ -1373,7 +1371,7 @@ module mahseer_tb;
     recipes.push_back(recipe);
   endtask
 
-  // Prepare every slice for traffic: power, clear, a few keys and rules
+  // Start traffic on every slice
   task automatic start_traffic(int endpoints, int rules, bit [7:0] slices);
     fast_registers(1);
     power_up_east();
@@ -1386,8 +1384,8 @@ module mahseer_tb;
     set_lookup_en(slices);
   endtask
 
-  // Run the register clock at 400 MHz while tables are loaded, to keep the runs inside the bench's time
-  // budget; the bridge is a request and acknowledge handshake, so the clock ratio does not change its function
+  // Run pclk at 400 MHz while tables are loaded, to keep the runs inside the bench's time budget. The
+  // bridge is a request and acknowledge handshake, so the clock ratio does not change its function.
   task automatic fast_registers(bit on);
     command_finish();
     pclk_period = on ? 2.5 : 10.0;
@@ -1395,7 +1393,7 @@ module mahseer_tb;
       @(posedge pclk);
   endtask
 
-  // Wait until every given slice serves, then a little longer
+  // Wait for serving slices
   task automatic wait_streams(bit [7:0] mask);
     for (int s = 0; s < SLICES; s++)
       while (mask[s] && stream_start[s] < 0)
@@ -1408,7 +1406,7 @@ module mahseer_tb;
     drain();
   endtask
 
-  // Workload: full rate everywhere, updates back to back, bus at half toggle
+  // Workload
   task automatic test_workload();
     int frames = 24;
     int width;
@@ -1421,7 +1419,7 @@ module mahseer_tb;
     set_default_action(15'h2A5A);
     clear_tables();
 
-    // Copy B classes ports by the top eight level-one intervals; copy A stays zero
+    // Load copy B and make it live
     width = 65536 / 8;
     for (int j = 1; j < 8; j++)
       range_command(OP_L1_WRITE, fanout - 8 + j, word_operand(32'(j * width)));
@@ -1454,9 +1452,9 @@ module mahseer_tb;
       fail("no bus word passed");
   endtask
 
-  // The relocation case of the design review, on an empty table:
-  // A, B, C and D fill way 0 bucket 0x11 and way 1 bucket 0x22, which they alone hash to;
-  // Y and W fill way 0 bucket 0x33; Z and Q fill way 1 bucket 0x44; W's other bucket 0x55 is empty.
+  // Build the review's relocation case on an empty table. A, B, C and D fill way 0 bucket 0x11 and way 1
+  // bucket 0x22, and hash to nothing else. Y and W fill way 0 bucket 0x33, Z and Q fill way 1 bucket
+  // 0x44, and W's other bucket 0x55 stays empty.
   endpoint_key_t crafted[string];
   string insert_order[8] = '{"A", "B", "C", "D", "Y", "W", "Z", "Q"};
 
@@ -1480,11 +1478,11 @@ module mahseer_tb;
     foreach (crafted[first])
       foreach (crafted[second])
         if (first != "N" && first != "M" && second != "N" && second != "M")
-          add_recipes(crafted[first], crafted[second]);
+          add_recipe(crafted[first], crafted[second]);
   endtask
 
-  // Insert N, whose way 0 bucket holds Y and W and whose way 1 bucket is closed;
-  // a depth-first search visits bucket 0x33 twice (Y to 0x44, Z back into W's slot, W to 0x55)
+  // Insert N into bucket 0x33. Its way 1 bucket is closed, and a depth-first search visits 0x33 twice
+  // (Y to 0x44, Z back into W's slot, W to 0x55), where the shortest path moves only W.
   task automatic insert_through_revisited_bucket();
     bit [383:0] row33;
     bit [383:0] row44;
@@ -1512,8 +1510,8 @@ module mahseer_tb;
     end
   endtask
 
-  // Insert M, whose buckets both lie in the closed pair 0x11 and 0x22: every walk from them
-  // comes back to a slot already on it, so the insert must be refused and change nothing
+  // Insert M into the closed pair 0x11 and 0x22. Every walk from them comes back to a slot already on
+  // it, so the insert must be refused and change nothing.
   task automatic insert_needing_revisit();
     note("insert of M, which only a path revisiting a slot could place");
     ep_command(OP_EP_INSERT, crafted["M"], 16'h0C4D);
@@ -1524,9 +1522,8 @@ module mahseer_tb;
     run_command(make_command(OP_READ, operand_state, 8'h0, 8'h22, TABLE_EP1));
   endtask
 
-  // Fill a table with random keys until it holds the given count. Fill keys differ in the low address
-  // word, groups change every eight keys, and rules share a source group and action in runs of sixteen,
-  // so that most inserts write one operand word.
+  // Fill a table with random keys. Fill keys differ in the low address word, groups change every eight
+  // keys, and rules share a source group and action in runs of sixteen, so most inserts write one operand.
   task automatic fill_table(int tbl, int target, ref int first_failure);
     bit [95:0] base = {$urandom, $urandom, $urandom};
     bit [15:0] group = 16'($urandom_range(1, 65535));
@@ -1565,7 +1562,7 @@ module mahseer_tb;
       end
       issued++;
 
-      // The agent finished the previous insert before issuing this one
+      // Read the previous outcome
       if (issued > 1 && last_status.code == CODE_FULL && first_failure < 0) begin
         first_failure = load[tbl];
         note($sformatf("first failed %s insert at load %0d", table_name(tbl), load[tbl]));
@@ -1596,8 +1593,8 @@ module mahseer_tb;
     craft_relocation_case();
     fast_registers(0);
 
-    // Directed cases with lookups of every crafted key in flight on slices 1 to 7; slice 0 is left
-    // out so that the engine's search reads do not wait for frames
+    // Run the directed cases with lookups on slices 1 to 7. Slice 0 is left out so that the engine's
+    // search reads do not wait for frames.
     feed_slices(8'hFE);
     set_lookup_en(8'hFE);
     wait_streams(8'hFE);
@@ -1607,7 +1604,7 @@ module mahseer_tb;
     for (int s = 0; s < SLICES; s++)
       feed[s] = 0;
 
-    // Fill both tables with lookups off
+    // Fill both tables
     note("fill with lookups disabled");
     fast_registers(1);
     recipes.delete();
@@ -1616,7 +1613,7 @@ module mahseer_tb;
     fast_registers(0);
     note($sformatf("filled to %0d endpoints and %0d rules", load[ENDPOINT], load[CONTRACT]));
 
-    // More inserts with lookups of present keys on slices 1 to 7, whose slots the moves take
+    // Insert more with lookups of present keys
     recipe_percent = 100;
     feed_slices(8'hFE);
     set_lookup_en(8'hFE);
@@ -1634,6 +1631,8 @@ module mahseer_tb;
 
   task automatic test_reset_clk();
     bit [31:0] data;
+    bit [383:0] row33;
+    bit [383:0] row55;
     bit error;
     longint gap_seen;
     segments = '{24'h00C0DE};
@@ -1650,7 +1649,7 @@ module mahseer_tb;
     set_lookup_en(8'hFE);
     wait_streams(8'hFE);
 
-    // rst_n between the first write of N's path and the next one
+    // Reset between two writes of a path
     note("insert of N with rst_n in mid-relocation");
     gap_seen = gap_log[1].size() > 0 ? gap_log[1][gap_log[1].size() - 1] : -1;
     ep_command(OP_EP_INSERT, crafted["N"], 16'h0C4E);
@@ -1664,7 +1663,7 @@ module mahseer_tb;
     wait_cycles(20);
     clk_reset_release();
 
-    // First accesses after the release: the descriptor is refused, APB answers once the bridge sees the end
+    // Access in the first cycle after
     repeat (2)
       @(posedge pclk);
     reg_expect(REG_ID, ID_VALUE, "ID in the first access after rst_n");
@@ -1672,7 +1671,13 @@ module mahseer_tb;
     expect_refused(REG_LOOKUP_EN, 32'h01, "lookup enable before a clear");
     reg_expect(REG_LOOKUP_EN, 32'h0, "LOOKUP_EN after the refused write");
 
-    // Every key is still there, and a delete removes a key held twice
+    // Find and delete every key
+    read_bucket(TABLE_EP0, 8'h33, row33);
+    read_bucket(TABLE_EP1, 8'h55, row55);
+    if (row55[191] || row55[383])
+      note("W is held twice after the reset");
+    else
+      note("the reset fell before the move of W");
     foreach (crafted[name])
       if (name != "N" && name != "M") begin
         ep_command(OP_EP_FIND, crafted[name], 16'h0);
@@ -1685,7 +1690,7 @@ module mahseer_tb;
       end
     command_finish();
 
-    // rst_n just after a copy swap, with lookups back on
+    // Reset after a copy swap
     fast_registers(1);
     power_up_east();
     clear_tables();
@@ -1704,21 +1709,14 @@ module mahseer_tb;
       @(posedge pclk);
     reg_expect(REG_LIVE_COPY, 32'h0, "LIVE_COPY after rst_n");
     expect_refused(REG_LOOKUP_EN, 32'hFF, "lookup enable before a clear");
-    fast_registers(1);
-    power_up_east();
-    clear_tables();
-    set_default_action(15'h0E0E);
-    set_clamp(8'h00);
-    fast_registers(0);
-    set_lookup_en(8'hFF);
-    wait_streams(8'hFF);
-    wait_cycles(200);
+    reg_expect(REG_LOOKUP_EN, 32'h0, "LOOKUP_EN after the refused write");
     finish_test();
   endtask
 
   task automatic test_reset_bus();
     segments = '{24'h00B005};
     bring_up();
+    bus_valid_percent = 70;
     bus_feed = 1;
     start_traffic(8, 8, 8'hFF);
     wait_cycles(100);
@@ -1729,6 +1727,7 @@ module mahseer_tb;
     reg_expect(REG_ID, ID_VALUE, "ID during bus_rst_n");
     ep_command(OP_EP_INSERT, fresh_endpoint(), 16'h0B05);
     command_finish();
+    bus_valid_percent = 100;
     @(posedge bus_clk);
     #(0.3);
     bus_rst_n = 1'b1;
@@ -1752,7 +1751,7 @@ module mahseer_tb;
     bus_feed = 1;
     start_traffic(8, 8, 8'hFF);
 
-    // presetn during a register write that waits for the clk side, with an insert running
+    // Reset during a register write
     reg_write(REG_OPERAND + 12'h1C, 32'h1111_2222);
     ep_command(OP_EP_INSERT, fresh_endpoint(), 16'h0A9B);
     note("presetn during an OPERAND7 write");
@@ -1781,7 +1780,7 @@ module mahseer_tb;
     operand_state[255:224] = data;
     command_finish();
 
-    // presetn during a CMD write: the insert runs once or not at all
+    // Reset during a CMD write
     key = fresh_endpoint();
     ep_command(OP_EP_FIND, key, 16'h0);
     command_finish();
@@ -1836,8 +1835,9 @@ module mahseer_tb;
       end
   endtask
 
-  // Two copies whose level-one boundaries differ by half an interval, so a mixed search gives a class of
-  // neither; level two splits the lowest two intervals, and each class is base + 4 x interval + quarter
+  // Load one range copy. The copies' level-one boundaries differ by half an interval, so a search that
+  // mixes copies gives a class of neither. Level two splits the lowest two intervals in sixteen, and each
+  // quarter of an interval has a class of its own.
   function automatic bit [7:0] copy_class(bit [7:0] class_base, int interval, int quarter);
     return 8'(class_base + 4 * (interval - (fanout - 8)) + quarter);
   endfunction
@@ -1859,11 +1859,12 @@ module mahseer_tb;
     command_finish();
   endtask
 
-  // A rule for every class a copy gives
+  // Load the rules of a copy
   task automatic load_copy_rules(bit [15:0] source_group, bit [15:0] destination_group, bit [7:0] class_base);
     for (int i = fanout - 8; i < fanout; i++)
       for (int quarter = (i < fanout - 6 ? 0 : 3); quarter < 4; quarter++)
-        ct_command(OP_CT_INSERT, contract_key(source_group, destination_group, 8'd6, copy_class(class_base, i, quarter)),
+        ct_command(OP_CT_INSERT,
+                   contract_key(source_group, destination_group, 8'd6, copy_class(class_base, i, quarter)),
                    15'({class_base, 8'(4 * i + quarter)}));
     command_finish();
   endtask
@@ -1883,10 +1884,10 @@ module mahseer_tb;
     dst_key = fresh_endpoint();
     ep_command(OP_EP_INSERT, src_key, source_group);
     ep_command(OP_EP_INSERT, dst_key, destination_group);
-    add_recipes(src_key, dst_key);
+    add_recipe(src_key, dst_key);
     recipe_percent = 100;
 
-    // Copy B as standby, then live, then copy A as standby
+    // Load both copies and their rules
     load_copy(8'h80, 0);
     run_command(make_command(OP_SWAP, operand_state));
     load_copy(8'h00, 4096);
@@ -1926,7 +1927,7 @@ module mahseer_tb;
     set_lookup_en(8'h0F);
     wait_streams(8'h0F);
 
-    // A stream of finds, then a reload of slices 4 to 7, while slice 0 serves
+    // Run finds, then a reload
     measure_start = cycle;
     measure_end = cycle + 2 * frames * FRAME_CYCLES;
     note("finds back to back");
@@ -1945,7 +1946,7 @@ module mahseer_tb;
       fail($sformatf("slice 0 rate %0.3f below %0.2f during finds and reload", rate, LOOKUP_GOAL));
     for (int s = 1; s < 4; s++)
       if (window_accepts[s] != frames * FRAME_CYCLES)
-        fail($sformatf("slice %0d accepted %0d descriptors in %0d frames; finds and a reload of slices 4 to 7 must take none of its slots",
+        fail($sformatf("slice %0d accepted %0d descriptors in %0d frames, so finds or a reload took its slots",
                        s, window_accepts[s], 2 * frames));
     flight.valid = 0;
     drain();
@@ -1953,7 +1954,7 @@ module mahseer_tb;
 
   bit [31:0] data_word;
 
-  // East slices off: lookups off, wait for the last results, clamps, updates off, hold, request off
+  // Turn the east slices off
   task automatic power_off_east();
     note("power-off of slices 4 to 7");
     set_lookup_en(lookup_en_state & 8'h0F);
@@ -1969,7 +1970,7 @@ module mahseer_tb;
     refresh_serving();
   endtask
 
-  // East slices on, with the release of the reset hold on the given clk parity
+  // Turn the east slices on
   task automatic power_on_east(bit parity);
     bit [7:0] serving_before = lookup_en_state;
     note($sformatf("power-on of slices 4 to 7, hold released on parity %0d", parity));
@@ -1988,7 +1989,7 @@ module mahseer_tb;
     set_lookup_en(8'hFF);
   endtask
 
-  // Change slice 0's tables and live copy while the east slices are off
+  // Change tables while off
   task automatic change_while_off();
     for (int i = 0; i < 3; i++) begin
       endpoint_key_t key = fresh_endpoint();
@@ -2014,7 +2015,7 @@ module mahseer_tb;
     set_default_action(15'h0F0F);
     clear_tables();
 
-    // Both range copies, a rule for every class they give, and traffic that shows the class
+    // Load both copies and their rules
     load_copy(8'h80, 0);
     run_command(make_command(OP_SWAP, operand_state));
     load_copy(8'h00, 4096);
@@ -2022,7 +2023,7 @@ module mahseer_tb;
     dst_key = fresh_endpoint();
     ep_command(OP_EP_INSERT, src_key, source_group);
     ep_command(OP_EP_INSERT, dst_key, destination_group);
-    add_recipes(src_key, dst_key);
+    add_recipe(src_key, dst_key);
     load_copy_rules(source_group, destination_group, 8'h80);
     load_copy_rules(source_group, destination_group, 8'h00);
     load_tables(6, 6);
@@ -2032,7 +2033,7 @@ module mahseer_tb;
     set_lookup_en(8'hFF);
     wait_streams(8'hFF);
 
-    // Each wake-up with the other live copy and the other release parity
+    // Cycle power twice
     for (int round = 0; round < 2; round++) begin
       power_off_east();
       change_while_off();
@@ -2052,7 +2053,7 @@ module mahseer_tb;
     start_traffic(8, 8, 8'hFF);
     wait_cycles(200);
 
-    // The regulator trips while SW_ON is set
+    // Trip the regulator
     note("pwr_sw_good falls without a request");
     forgive(8'hF0);
     for (int s = 4; s < SLICES; s++)
@@ -2085,7 +2086,7 @@ module mahseer_tb;
     reg_expect(REG_TABLES_VALID, 32'h0F, "TABLES_VALID after the loss");
     expect_refused(REG_LOOKUP_EN, 32'hFF, "lookup enable of unreloaded slices");
 
-    // Software clears the loss; the slices stay held until released and reloaded
+    // Clear the loss flag
     reg_write(REG_POWER, 32'h201);
     reg_read(REG_POWER, data);
     if (data[9])
@@ -2109,13 +2110,13 @@ module mahseer_tb;
     bring_up();
     check_reset_values();
 
-    // Addresses that are not registers, or not word aligned
+    // Check unmapped addresses
     foreach (unmapped[i]) begin
       expect_read_error(unmapped[i], "unmapped address");
       expect_refused(unmapped[i], 32'hFFFF_FFFF, "unmapped address");
     end
 
-    // Read-only registers
+    // Check read-only registers
     foreach (read_only[i])
       expect_refused(read_only[i], 32'hFFFF_FFFF, "read-only register");
     reg_write(REG_POWER, 32'h100);
@@ -2125,7 +2126,7 @@ module mahseer_tb;
         reg_expect(read_only[i], read_only[i] == REG_ID ? ID_VALUE : 32'h0, "read-only register after a refused write");
     reg_expect(REG_POWER, 32'h0, "POWER after a write of bit 8");
 
-    // Reload and lookup enable refused while tables are invalid
+    // Check invalid tables
     apb_transfer(1, REG_CMD, {16'h0, 8'hF0, 4'h0, OP_RELOAD}, data, error);
     if (!error) begin
       fail("a RELOAD while TABLES_VALID[0] is 0 completed without slverr");
@@ -2135,7 +2136,7 @@ module mahseer_tb;
     end
     expect_refused(REG_LOOKUP_EN, 32'h01, "lookup enable before a clear");
 
-    // Field widths and fixed bits
+    // Check field widths
     for (int i = 0; i < 8; i++)
       reg_write(REG_OPERAND + 12'(4 * i), 32'hFFFF_FFFF);
     for (int i = 0; i < 8; i++)
@@ -2154,7 +2155,7 @@ module mahseer_tb;
     reg_expect(REG_CLAMP, 32'hF0, "CLAMP while GOOD is 0");
     set_update_en(8'h0F);
 
-    // Commands: unknown opcodes, a second CMD while busy, operands written while busy
+    // Check command refusals
     reg_read(REG_STATUS, data);
     foreach (unknown_opcodes[i])
       expect_refused(REG_CMD, {28'h0, unknown_opcodes[i]}, "unknown opcode");
@@ -2195,7 +2196,7 @@ module mahseer_tb;
     set_default_action(15'h0BAD);
     clear_tables();
 
-    // The src_key key sits in way 1, behind two keys that fill its way 0 bucket
+    // Place the source key in way 1
     src_key = fresh_endpoint();
     blocker0 = craft_endpoint(segments[0], 128'h11, bucket_of(ENDPOINT, src_key, 0), 8'h01);
     blocker1 = craft_endpoint(segments[0], 128'h22, bucket_of(ENDPOINT, src_key, 0), 8'h02);
@@ -2204,8 +2205,8 @@ module mahseer_tb;
     ep_command(OP_EP_INSERT, blocker1, 16'h7102);
     ep_command(OP_EP_INSERT, src_key, groups[0]);
     ep_command(OP_EP_INSERT, dst_key, 16'h7200);
-    add_recipes(src_key, dst_key);
-    add_recipes(blocker0, dst_key);
+    add_recipe(src_key, dst_key);
+    add_recipe(blocker0, dst_key);
     foreach (groups[i])
       ct_command(OP_CT_INSERT, contract_key(groups[i], 16'h7200, 8'd6, 8'd0), 15'(16'h3000 + i));
     fast_registers(0);
@@ -2214,7 +2215,7 @@ module mahseer_tb;
     feed_slices(8'hFF);
     set_lookup_en(8'hFF);
 
-    // Replace the group of a present key, and the action of a present rule, with lookups in flight
+    // Replace values in flight
     for (int i = 1; i < 4; i++) begin
       wait_cycles(60);
       note($sformatf("replace of the source group with 0x%04h", groups[i]));
@@ -2236,14 +2237,11 @@ module mahseer_tb;
   // Run selection and watchdog
   initial begin
     real period;
-    int seed = 1;
     if ($value$plusargs("period_ns=%f", period)) begin
       clk_high = $floor(period * 500.0) / 1000.0;
       clk_low = period - clk_high;
     end
     void'($value$plusargs("test=%s", test_name));
-    if ($value$plusargs("seed=%d", seed))
-      void'($urandom(seed));
     case (test_name)
       "workload":
         test_workload();

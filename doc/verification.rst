@@ -1,0 +1,221 @@
+Mahseer-GPL verification
+========================
+
+The top-level testbench ``mahseer_tb`` (``tb/mahseer_tb.sv``) drives every port
+of ``mahseer`` and checks every output against a reference model
+(``tb/mahseer_ref.sv``). Both were written from Mahseer-GPL interface and the
+top-level parts of Mahseer-GPL design plan, without the RTL. The bench
+instantiates the design once as ``dut``, overrides no parameter, reaches
+nothing inside it and writes no file.
+
+Running the bench
+-----------------
+
+The bench builds with Verilator (``--binary --timing``, timescale 1ns/1ps)
+from the RTL of ``design.json``, the two bench files and the memory models.
+You choose a run with ``+test=NAME`` and may add ``+period_ns=`` for the
+``clk`` period. A run passes when its last line is ``BENCH PASS``. Every
+failure prints a line that begins with ``BENCH FAIL`` and gives the cycle, and
+a run stops after 20 of them. A watchdog ends a run that has not finished
+after 250 us of simulated time.
+
+The clocks are ``clk`` at 0.833 ns, ``bus_clk`` at 0.952 ns and ``pclk`` at
+10 ns. While a run loads its tables, ``pclk`` runs at 2.5 ns instead, because
+the APB path sets the length of every run and the design simulates at about
+10,000 ``clk`` cycles a second. The bridge is a request and acknowledge
+handshake, so its function does not depend on the ratio of the clocks. Every
+check of the register interface itself, the resets and the power sequences
+runs with ``pclk`` at 10 ns.
+
+How results are checked
+-----------------------
+
+Each slice has its own descriptor stream, with ``descN_valid`` held and a new
+descriptor after every acceptance. Keys come from the keys the run has
+inserted, with some that are absent, and half the descriptors are built to
+hit a rule. At the accepting edge the model predicts the result, and the
+result must arrive with the same fixed latency in every slice, at most 14
+cycles later, with the predicted tag, groups and action.
+
+A command that changes what a lookup sees (an insert or delete, or a copy
+swap) opens a change in the model from the start of its ``CMD`` write until
+``STATUS.BUSY`` is read as 0. A descriptor accepted in that time may show
+either side of the change, and the bench records which one it showed. Across
+all slices, no descriptor may show the old side after an earlier one showed
+the new side. When the command has finished, the bench compares these
+observations with the update slots it saw in each slice: a descriptor
+accepted before the first update slot of the command must show the old side,
+and one accepted after the last must show the new side. Keys that a command
+only moves have no change, so they must be found with their value in every
+cycle.
+
+An update slot is a slot in which a serving, fed slice does not raise
+``descN_ready``. The bench fails a run when:
+
+* two update slots of a slice fall within 128 consecutive slots;
+* a slice loses a slot while no command that reaches it is running;
+* a slice raises ``descN_ready`` in two consecutive cycles, or in the other
+  cycle of the slot than the other slices;
+* a slice loses more or fewer slots than the rows a command writes (slices
+  1 to 7), or other than the two reads of a find and the one access of a
+  ``READ``, range write or swap (slice 0).
+
+The model keeps the endpoint and contract tables as software sees them, with
+the placement of every key while it can be derived from ``STATUS``. It checks
+the code, ``FOUND``, ``REPLACED``, way, slot, bucket and move count of every
+insert, delete and find, that way 0 is used first, that a refused insert had
+no path of 16 moves, and the rows that ``READ`` returns. It holds both range
+copies and the live copy, and the range search is computed as Mahseer-GPL
+interface, section "Range search" gives it.
+
+The bus is driven at full rate with every word flipping half of its 576
+bits. Each word must leave two ``bus_clk`` edges later with the same data,
+and ``bus_out_data`` must hold while ``bus_out_valid`` is 0. The one
+exception is the edge at which ``bus_rst_n`` clears the valid bits, where a
+word in flight may still load the output register.
+
+Slices 4 to 7 must drive every output to 0 while their clamp is closed or
+VDD_SW is off. A board regulator in the bench raises ``pwr_sw_good`` 200 ns
+after ``pwr_sw_on`` and drops it within 20 ns, and a run can make it trip.
+
+Runs
+----
+
+The figures ``lookup_mps`` and ``latency_cycles`` are printed by the workload
+run. ``lookup_mps`` is the lowest slice's accepted descriptors per cycle over
+24 whole frames (6,144 cycles) after every stream has started, times 1,200.
+The plan's twelfth run, ``model_cases``, will hold the counterexamples of the
+Murphi models once they are written as cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 26
+
+   * - Run
+     - What it checks
+     - Covers
+   * - workload
+     - Every slice fed at full rate and serving, random inserts, replaces,
+       deletes, finds, range writes, swaps and reads back to back, and the
+       bus at half toggle. Gives ``lookup_mps``, ``latency_cycles`` and the
+       activity for power.
+     - throughput, latency, ordering, R3, R4
+   * - reset_clk
+     - ``rst_n`` between the copy and the delete of a move with lookups on,
+       an APB access during the reset (slverr and data 0), a descriptor held
+       through the release and not accepted, an APB read in the first
+       ``pclk`` cycle after the bridge sees the release, every register at
+       its reset value, lookup enable refused before a clear, every key
+       still found and a delete that removes a key held twice. Then
+       ``rst_n`` just after a swap, ``LIVE_COPY`` at 0, and lookups after a
+       clear.
+     - each reset alone, R7, D3
+   * - reset_bus
+     - ``bus_rst_n`` with words in flight, lookups and an insert running and
+       an APB read during the reset. Words of the two edges after the
+       release are dropped and the word of the next edge passes.
+     - each reset alone
+   * - reset_apb
+     - ``presetn`` during an ``OPERAND7`` write that waits for the ``clk``
+       side, with an insert running, and during a ``CMD`` write of an insert.
+       ``apb_ready`` and ``apb_slverr`` stay 0, the first access after the
+       release completes, each write is performed once or not at all, and
+       the running insert finishes.
+     - each reset alone
+   * - relocation
+     - The review's relocation case on an empty endpoint table (N into a
+       full bucket whose depth-first path visits that bucket twice), checked
+       by ``READ`` of the three rows, and an insert whose buckets lie in a
+       closed full pair, which must be refused and change nothing. Both
+       tables are then filled to 870 entries with random keys, lookups off,
+       and more inserts run with every descriptor of slices 1 to 7 using a
+       present key. Reports the load at the first failed insert.
+     - R1, R2, D2
+   * - swap
+     - Two range copies whose level-one boundaries differ by half an
+       interval, with level two in use and a rule for every class, so a
+       search that mixes copies gives a wrong action. Six swaps with
+       lookups in flight and a write to the standby copy after each.
+     - ordering of a swap, range search
+   * - reload
+     - Finds back to back, then a reload of slices 4 to 7, while slices 0 to
+       3 serve. Slice 0 must keep at least 595.24 M lookups/s over whole
+       frames, and slices 1 to 3 must lose no slot.
+     - R3
+   * - power
+     - Two power-off and power-on sequences of slices 4 to 7, with slice 0's
+       tables and live copy changed while they are off. The reset hold is
+       released on the other ``clk`` parity and with the other range copy
+       live in the second wake-up, and the woken slices must give the same
+       results as slices 0 to 3.
+     - D1, D3, D4
+   * - power_loss
+     - ``pwr_sw_good`` falls with ``SW_ON`` set while every slice serves.
+       Slices 4 to 7 drive 0 and stay disabled, held and clamped after the
+       supply returns, ``LOSS`` is set and clears on a write of 1, and
+       slices 0 to 3 keep every slot.
+     - R5
+   * - apb_errors
+     - Reset values, every slverr case of Mahseer-GPL interface, section
+       "Registers" (addresses that are not registers or not aligned, writes
+       to read-only registers, unknown opcodes, ``CMD`` while busy,
+       ``RELOAD`` and lookup enable with invalid tables), the fixed bits and
+       widths of the fields, and operands written while a command runs.
+     - register map
+   * - replace
+     - Inserts of a present key in way 1 and of a present rule with lookups
+       in flight. The result moves from the old value to the new one at the
+       write's slot and is never a miss.
+     - D5
+
+Run time
+--------
+
+Together the runs must finish within 40 s. The design simulates at about
+10,000 ``clk`` cycles a second, so the bench has about 400,000 cycles in all,
+and most of them go to the register path and to the engine. The relocation
+run spends 190,000 cycles on its 1,740 inserts of about 100 cycles each, and
+the power run 44,000 cycles on its two reloads of 1,409 rows. The table gives
+simulated time, which does not change from machine to machine, and the wall
+time of one run of the whole set on a loaded machine.
+
+==========  ==============  ===========
+Run         Simulated (us)  Wall (s)
+==========  ==============  ===========
+workload    15              1.4
+reset_clk   20              1.6
+reset_bus   6               0.8
+reset_apb   7               1.0
+relocation  181             19.0
+swap        11              1.4
+reload      10              1.3
+power       55              7.3
+power_loss  6               0.8
+apb_errors  9               1.0
+replace     8               1.3
+total       328             36.9
+==========  ==============  ===========
+
+What is not covered
+-------------------
+
+* The Murphi counterexamples (run ``model_cases``) are not in the bench yet.
+* The engine under test finds the shortest path, so the relocation case
+  offers a path that visits one bucket twice, but the engine takes the
+  one-move path instead. The bench checks the rows for either outcome.
+* A reload with slice 0 serving is run only for its first 12 frames, since
+  the whole reload takes 1,409 frames. Its completion is checked in the
+  power run, with slice 0's lookups disabled.
+* The fill of the relocation run and the table loads of every run use
+  ``pclk`` at 2.5 ns, as described above.
+* ``DEFAULT_ACTION`` is written only while lookups are disabled, because
+  the specification gives no slot at which a new value takes effect.
+* A slice that serves with ``UPDATE_EN`` cleared, and a reload of a target
+  whose lookups are enabled, are not exercised. The model keeps one copy of
+  the tables for every powered slice.
+* A result of a descriptor accepted just before ``rst_n`` or an unrequested
+  loss of VDD_SW may be lost, and the bench accepts either outcome.
+* Code 3 (path lost) cannot arise while the engine is the only writer, so
+  the bench treats it as a failure.
+* Scan, ``test_mode`` and four-state behaviour are left to the project's own
+  scripts.
