@@ -75,7 +75,7 @@ all: slice
 check: function-check slice-ci mahseer-early
 
 # Sign-off's function checks at both levels, each in a folder of its own
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 function-check: function-slice function-mahseer
 
 function-slice:

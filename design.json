@@ -89,6 +89,7 @@
   "spec": "doc/interface.rst",
   "model": "tb/mahseer_ref.sv",
   "macros": [
+    "mahseer_slice",
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeram7_64x256",
