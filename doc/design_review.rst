@@ -10,8 +10,9 @@ finding eased a requirement.
 A case is high where the design would give wrong results or lose a key,
 medium where a correct design would miss a target or a check, and low where
 only a constraint file would be wrong. Testbench runs are named by their
-``+test`` value. None of the runs and project scripts named here exists yet,
-and each is marked planned until it does.
+``+test`` value, and each named run passes on the RTL (runs record
+2026-12-20-bench). A test or check that does not exist yet is marked
+planned.
 
 Findings
 --------
@@ -32,8 +33,9 @@ Findings
        1,024 rules fit.
      - Two ways of 256 buckets with two rules each, a bucket being the same
        row of a way's two macros. Four 49-bit compares, at no added latency.
-     - bench run test=relocation, which reports the load at the first failed
-       insert (planned)
+     - bench run test=relocation, which fills both tables to 870 entries and
+       reports the load at the first failed insert, and the search model
+       ``model/cuckoo_fill.py``
    * - R2
      - high
      - Key N goes into full bucket b0, which holds Y and W. The path moves Y
@@ -42,8 +44,8 @@ Findings
        lost and W is held twice, in every slice.
      - Every row write is built from the row's current contents, read fresh
        from slice 0.
-     - bench run test=relocation, directed case (planned), and the
-       relocation model of ``make model`` (planned)
+     - bench run test=relocation, directed case, and the relocation model
+       of ``make model``
    * - R3
      - high
      - A reload writes only woken slices, whose lookups are off, so the
@@ -54,7 +56,7 @@ Findings
      - At most one slot in 128 from any slice that serves lookups, reads of
        slice 0 included, and at most one read outstanding.
      - bench run test=reload, which measures ``lookup_mps`` on slice 0 and
-       fails any frame with a second update slot (planned)
+       fails any frame with a second update slot
    * - R4
      - medium
      - The throughput margin is 125 ppm. Counted over a whole run with fill
@@ -62,8 +64,8 @@ Findings
        and fails the goal.
      - ``lookup_mps`` counts the lowest slice's descriptors over whole
        128-slot frames in steady state.
-     - the ``lookup_mps`` figure of bench run test=workload, judged by the
-       goals check (planned)
+     - the ``lookup_mps`` figure of bench run test=workload (595.7), judged by
+       the goals check of a whole run
    * - R5
      - high
      - Slice 5 is serving when the VDD_SW regulator trips and recovers. The
@@ -73,7 +75,7 @@ Findings
      - An unrequested fall sets sticky clamp, reset-hold and disable bits and
        a loss flag for slices 4 to 7. Only software clears them, after a
        reload.
-     - bench run test=power_loss (planned)
+     - bench run test=power_loss
    * - R6
      - high
      - The east slices' ``scan_out`` pass clamps whose enables come from
@@ -94,7 +96,7 @@ Findings
        the tables are rewritten (widened by D3). A delete clears every slot
        that holds the key.
      - bench run test=reset_clk, with ``rst_n`` in mid-relocation and after
-       a swap (planned)
+       a swap
    * - R8
      - high
      - The top's tree balanced its own registers with the slices' clock
@@ -140,7 +142,7 @@ Findings
      - The slot phase is generated once at the top and sent with the
        broadcast's latency. Slices take it only from ``upd_slot``.
      - bench run test=power, with the release on both slot parities, and
-       the pipeline model of ``make model`` (both planned)
+       the pipeline model of ``make model``
    * - D2
      - high
      - A relocation path that comes back to a slot already on it is
@@ -150,7 +152,8 @@ Findings
      - The search rejects any slot already on the path. The other slot of a
        bucket on the path stays allowed.
      - bench run test=relocation, directed case, and the relocation model
-       run with the rule off and on (both planned)
+       run with the rule off and on; the engine's unit bench
+       ``tests/unit/engine_tb.sv``
    * - D3
      - high
      - The rule of R7 (lookups only after a clear) refuses a slice that was
@@ -161,14 +164,14 @@ Findings
        completes on it and cleared by any reset of the slice or a power
        loss. Lookups are gated by it, and reload writes reach a slice whose
        lookup path is disabled.
-     - bench runs test=reset_clk and test=power (planned)
+     - bench runs test=reset_clk and test=power
    * - D4
      - high
      - A reload copied the tables but not the live-copy bit. A woken slice
        came up on copy A while slice 0 used copy B, and classed ports with
        the wrong copy.
      - A reload ends by writing slice 0's live copy to the targets.
-     - bench run test=power, with a wake-up for each live copy (planned)
+     - bench run test=power, with a wake-up for each live copy
    * - D5
      - high
      - An insert of a key that is already present put a second copy in a
@@ -176,7 +179,7 @@ Findings
        old copy, so the old value stayed in force.
      - An insert reads both buckets first. If the key is present, its value
        is replaced in place by one row write for each bucket that holds it.
-     - bench run test=replace (planned)
+     - bench run test=replace
 
 Design choices
 --------------
@@ -201,4 +204,4 @@ The first review left two points as design choices rather than faults.
      - No change. If placed timing misses, the macro outputs are registered
        at one cycle of latency each, within the latency limit.
      - the slice's placed timing and the slack check, and the
-       ``latency_cycles`` figure of bench run test=workload (planned)
+       ``latency_cycles`` figure of bench run test=workload (10)

@@ -1,0 +1,55 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slack is the
+worst setup slack at SS (0.63 V, 100 C) with 5% derates and the setup
+uncertainty of each clock, and TNS is the total negative setup slack. A dash
+means that the run did not reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Worst slack (ps)
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Commit
+   * - 2026-12-20-slice-size
+     - slice
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 11,250 cells, 14,848 um2
+     - 078595b
+   * - 2026-12-20-placement
+     - slice
+     - detailed placement
+     - clk +42.2
+     - 0
+     - not timed
+     - 0
+     - --
+     - 14,341 cells, 53.4%
+     - 428f63c
+   * - 2026-12-20-placement
+     - top
+     - detailed placement
+     - clk +13.1, bus_clk +88.2
+     - 0
+     - not timed
+     - 0
+     - --
+     - 25,760 cells, 79.7%
+     - 428f63c
+
+Overflow is that of the global route estimate at the end of placement. The
+top's estimate needed nine rounds to clear 577 overflowing edges, all at the
+inner pin fields of the west slices.
