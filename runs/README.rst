@@ -49,6 +49,26 @@ means that the run did not reach the stage that gives the figure.
      - --
      - 25,760 cells, 79.7%
      - 428f63c
+   * - 2026-12-20-slice-route
+     - slice
+     - GDS and whole sign-off
+     - clk +93.9 (extracted)
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 16,953 cells
+     - f0915b5
+   * - 2026-12-20-bench
+     - both
+     - RTL simulation, mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 9326bf7
 
 Overflow is that of the global route estimate at the end of placement. The
 top's estimate needed nine rounds to clear 577 overflowing edges, all at the
