@@ -67,6 +67,8 @@ SLICE_PARAMETERS := $(if $(L1_FANOUT),L1_FANOUT=$(L1_FANOUT))
   slice-cts slice-route-global slice-route-detail slice-final slice-gds slice-handoff \
   slice-routed-picture slice-power-libs slice-route slice-signoff \
   mahseer mahseer-synth mahseer-place mahseer-check mahseer-bumps mahseer-picture check-supplies \
+  mahseer-cts mahseer-route-global mahseer-route-detail mahseer-final mahseer-gds mahseer-handoff \
+  mahseer-routed-picture mahseer-route mahseer-signoff \
   clean-slice clean-mahseer FORCE
 
 all: slice
@@ -307,10 +309,11 @@ slice-signoff: slice-route slice-power-libs
 
 # --- top ---
 
-# The top places each slice by the views of the placed slice.
+# The top is synthesized and laid out on the routed slice's hand-off views.
+SLICE_LEF := $(HANDOFF)/mahseer_slice.lef
+SLICE_VIEWS := $(SLICE_LEF) $(HANDOFF)/mahseer_slice_ss.lib
 TOP_ENV := DESIGN_TOP=mahseer SDC_FILE=$(TOP_SDC) NETLIST=$(TOP)/1_synth.v \
-  EXTRA_LEFS=$(SLICE)/mahseer_slice.lef EXTRA_LIBS=$(SLICE)/mahseer_slice_ss.lib
-SLICE_VIEWS := $(SLICE)/mahseer_slice.lef $(SLICE)/mahseer_slice_ss.lib
+  EXTRA_LEFS=$(SLICE_LEF) EXTRA_LIBS=$(HANDOFF)/mahseer_slice_ss.lib
 
 mahseer: $(TOP)/3_3_place_detail.odb mahseer-picture mahseer-check mahseer-bumps check-supplies
 mahseer-synth: $(TOP)/1_synth.v
@@ -359,26 +362,113 @@ $(TOP)/3_3_place_detail.odb: $(TOP)/3_3_place_detail.sum
 	$(TOP_ENV) $(call layout,mahseer,place_detail,3_3_place_detail)
 	tclsh scripts/slvt_share.tcl $(TOP)/3_3_place_detail.v 25
 
+# Clock trees and routing of the top
+# These stages repair at the slow and the fast corner together, with the
+# slices' SS and FF views. The tree balances clk to the slices' registers,
+# whose mean insertion the view stage of the slice reports.
+TOP_ROUTE_ENV := $(TOP_ENV) FAST_LIB_FILES="$(call corner_libs,FF) $(HANDOFF)/mahseer_slice_ff.lib"
+SLICE_INSERTION = $(shell sed -n 's/^flow: ss view: clk mean arrival at the registers \([0-9.]*\) ps$$/\1/p' \
+  $(SLICE)/logs/7_views_ss.log)
+
+mahseer-cts: $(TOP)/4_1_cts.odb
+
+$(TOP)/4_1_cts.sum: $(TOP)/3_3_place_detail.odb $(SLICE_VIEWS) $(HANDOFF)/mahseer_slice_ff.lib \
+    $(SDC_INPUTS) flow/common.tcl flow/mahseer/settings.tcl flow/mahseer/cts.tcl FORCE
+	$(call stamp,$(TOP_SDC))
+$(TOP)/4_1_cts.odb: $(TOP)/4_1_cts.sum
+	@test -n "$(SLICE_INSERTION)" || { echo "no insertion delay in $(SLICE)/logs/7_views_ss.log"; exit 1; }
+	SLICE_INSERTION=$(SLICE_INSERTION) $(TOP_ROUTE_ENV) $(call layout,mahseer,cts,4_1_cts)
+
+mahseer-route-global: $(TOP)/5_1_route_global.odb
+
+$(TOP)/5_1_route_global.sum: $(TOP)/4_1_cts.odb $(SDC_INPUTS) flow/common.tcl \
+    flow/mahseer/settings.tcl flow/mahseer/route_global.tcl FORCE
+	$(call stamp,$(TOP_SDC))
+$(TOP)/5_1_route_global.odb: $(TOP)/5_1_route_global.sum
+	$(TOP_ROUTE_ENV) $(call layout,mahseer,route_global,5_1_route_global)
+
+mahseer-route-detail: $(TOP)/5_2_route_detail.odb
+
+$(TOP)/5_2_route_detail.sum: $(TOP)/5_1_route_global.odb $(SDC_INPUTS) flow/common.tcl \
+    flow/mahseer/settings.tcl flow/mahseer/route_detail.tcl FORCE
+	$(call stamp,$(TOP_SDC))
+$(TOP)/5_2_route_detail.odb: $(TOP)/5_2_route_detail.sum
+	$(TOP_ROUTE_ENV) $(call layout,mahseer,route_detail,5_2_route_detail)
+
+# The final database, DEF, netlist, SDC and SPEF
+mahseer-final: $(TOP)/6_final.odb
+
+$(TOP)/6_final.sum: $(TOP)/5_2_route_detail.odb $(SDC_INPUTS) flow/common.tcl \
+    flow/mahseer/settings.tcl flow/mahseer/final.tcl FORCE
+	$(call stamp,$(TOP_SDC))
+$(TOP)/6_final.odb: $(TOP)/6_final.sum
+	$(TOP_ROUTE_ENV) $(call layout,mahseer,final,6_final)
+
+# GDS of the routed top, with the kit's cell layouts and the routed
+# slice's own GDS in place of its abstract
+mahseer-gds: $(TOP)/6_final.gds
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(HANDOFF)/mahseer_slice.gds flow/merge_gds.py
+	$(GDS_RUN) --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLICE_LEF)) \
+	  $(addprefix --gds ,$(CELL_GDS)) --block $(HANDOFF)/mahseer_slice.gds --allow-empty 'fakeram.*' \
+	  $(TOP)/6_final.def $@ 2>&1 | tee $(TOP)/logs/6_final_gds.log
+
+# Views of the routed top for hand-off: GDS, LEF, Liberty and SPEF at SS,
+# TT and FF, netlist and SDC
+TOP_HANDOFF := $(TOP)/handoff
+mahseer-handoff: $(TOP_HANDOFF)/mahseer.gds $(TOP_HANDOFF)/mahseer.v $(TOP_HANDOFF)/mahseer.sdc \
+  $(TOP_HANDOFF)/mahseer.lef
+
+$(TOP)/7_views.sum: $(TOP)/6_final.odb $(SDC_INPUTS) flow/common.tcl flow/mahseer/views.tcl FORCE
+	$(call stamp)
+$(TOP_HANDOFF)/mahseer.lef $(foreach corner,ss tt ff,$(TOP_HANDOFF)/mahseer_$(corner).lib \
+    $(TOP_HANDOFF)/mahseer_$(corner).spef) &: $(TOP)/7_views.sum
+	$(TOP_ENV) VIEW_CORNER=ss VIEWS=$(TOP_HANDOFF) $(call layout,mahseer,views,7_views_ss)
+	$(TOP_ENV) VIEW_CORNER=tt VIEWS=$(TOP_HANDOFF) LIB_FILES="$(call corner_libs,TT)" \
+	  EXTRA_LIBS=$(HANDOFF)/mahseer_slice_tt.lib $(call layout,mahseer,views,7_views_tt)
+	$(TOP_ENV) VIEW_CORNER=ff VIEWS=$(TOP_HANDOFF) LIB_FILES="$(call corner_libs,FF)" \
+	  EXTRA_LIBS=$(HANDOFF)/mahseer_slice_ff.lib $(call layout,mahseer,views,7_views_ff)
+
+$(TOP_HANDOFF)/mahseer.gds: $(TOP)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(TOP_HANDOFF)/mahseer.v: $(TOP)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(TOP)/6_final.v $@
+$(TOP_HANDOFF)/mahseer.sdc: $(TOP)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(TOP)/6_final.sdc $@
+
+mahseer-routed-picture: $(TOP)/mahseer_routed.png
+$(TOP)/mahseer_routed.png: $(TOP)/6_final.odb flow/picture.tcl
+	DEF_FILE=$(TOP)/6_final.def IMAGE=$@ IMAGE_WIDTH=4000 EXTRA_LEFS=$(SLICE_LEF) \
+	  $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(TOP)/logs/picture_routed.log
+
+# The whole sign-off of the routed top, one run at a time on this machine
+mahseer-route: $(TOP)/6_final.gds mahseer-routed-picture mahseer-handoff
+mahseer-signoff: mahseer-route
+	signoff run signoff/mahseer.toml --out $(BUILD)/signoff/mahseer.full
+
 # Floorplan, scan and supply targets of the placed top
 mahseer-check: $(TOP)/3_3_place_detail.odb
 	SETTINGS=flow/mahseer/settings.tcl DEF_FILE=$(TOP)/3_3_place_detail.def LEGAL=1 \
-	  EXTRA_LEFS=$(SLICE)/mahseer_slice.lef \
+	  EXTRA_LEFS=$(SLICE_LEF) \
 	  $(CHECK_RUN) scripts/check_layout.tcl 2>&1 | tee $(TOP)/logs/check_layout.log
 	SETTINGS=flow/mahseer/settings.tcl DEF_FILE=$(TOP)/3_3_place_detail.def \
-	  EXTRA_LEFS=$(SLICE)/mahseer_slice.lef \
+	  EXTRA_LEFS=$(SLICE_LEF) \
 	  $(CHECK_RUN) scripts/check_supplies.tcl 2>&1 | tee $(TOP)/logs/check_supplies.log
 
 # Bump feed points for the power analysis
 mahseer-bumps: $(TOP)/bump_sources.toml
 $(TOP)/bump_sources.toml: $(TOP)/3_3_place_detail.odb scripts/bump_sources.tcl
-	DEF_FILE=$(TOP)/3_3_place_detail.def OUTPUT=$@ EXTRA_LEFS=$(SLICE)/mahseer_slice.lef \
+	DEF_FILE=$(TOP)/3_3_place_detail.def OUTPUT=$@ EXTRA_LEFS=$(SLICE_LEF) \
 	  $(CHECK_RUN) scripts/bump_sources.tcl 2>&1 | tee $(TOP)/logs/bump_sources.log
 
 # The supply check on its bad input, which needs the slice's outline
-check-supplies: $(SLICE)/mahseer_slice.lef
+check-supplies: $(SLICE_LEF)
 	@echo "check-supplies: supplies of tests/cases/supplies_bad.def, which must fail"
 	@if SETTINGS=flow/mahseer/settings.tcl DEF_FILE=tests/cases/supplies_bad.def \
-	  EXTRA_LEFS=$(SLICE)/mahseer_slice.lef $(CHECK_RUN) scripts/check_supplies.tcl; then \
+	  EXTRA_LEFS=$(SLICE_LEF) $(CHECK_RUN) scripts/check_supplies.tcl; then \
 	  echo "check-supplies: the supply check passed a switched slice on VDD"; exit 1; fi
 	@echo "check-supplies: 1 passed, 0 failed"
 
@@ -424,7 +514,7 @@ $(SLICE)/slice_placed.png: $(SLICE)/3_3_place_detail.odb flow/picture.tcl
 mahseer-picture: $(TOP)/mahseer_placed.png
 $(TOP)/mahseer_placed.png: $(TOP)/3_3_place_detail.odb flow/picture.tcl
 	DEF_FILE=$(TOP)/3_3_place_detail.def IMAGE=$@ IMAGE_WIDTH=2400 \
-	  EXTRA_LEFS=$(SLICE)/mahseer_slice.lef $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(TOP)/logs/picture.log
+	  EXTRA_LEFS=$(SLICE_LEF) $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(TOP)/logs/picture.log
 
 clean-slice:
 	rm -rf $(SLICE)

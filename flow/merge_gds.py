@@ -13,6 +13,8 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file (.lyt) with the DEF layer map")
     parser.add_argument("--lef", action="append", default=[], help="LEF file, technology first")
     parser.add_argument("--gds", action="append", default=[], help="GDS file of cells")
+    parser.add_argument("--block", action="append", default=[],
+                        help="GDS file of a hardened block, whose top cell is placed in the DEF")
     parser.add_argument("--allow-empty", default="", help="regular expression of cells that may have no layout")
     parser.add_argument("def_file")
     parser.add_argument("output")
@@ -47,6 +49,33 @@ def main():
     for path in arguments.gds:
         layout.read(path)
         print(f"merge_gds: read {path}")
+
+    # Copy each block's layout into its placed cell
+    # A block's GDS holds its own via cells, whose names can match those
+    # of the top while their shapes differ, so only the cells that the LEF
+    # files name are shared, and the rest come in under names of their own.
+    for path in arguments.block:
+        block = db.Layout()
+        block.read(path)
+        source = block.top_cell()
+        target = layout.cell(source.name)
+        if target is None or target.cell_index() not in top.called_cells():
+            sys.exit(f"merge_gds: {source.name} of {path} is not placed in {top.name}")
+        target.clear()
+        mapping = db.CellMapping()
+        mapping.for_single_cell(layout, target.cell_index(), block, source.cell_index())
+        created = 0
+        for index in source.called_cells():
+            name = block.cell(index).name
+            shared = layout.cell(name)
+            if name in masters and shared is not None:
+                mapping.map(index, shared.cell_index())
+            else:
+                own = layout.create_cell(layout.unique_cell_name(name))
+                mapping.map(index, own.cell_index())
+                created += 1
+        target.copy_tree_shapes(source, mapping)
+        print(f"merge_gds: read {path} into {source.name}, {created} cells of its own")
 
     # Keep only what the design places
     for cell in list(layout.each_cell()):

@@ -166,7 +166,62 @@ foreach macro [lreverse $contract] index {0 1 2 3} {
 set x [snap [expr {$x + $ct_width + $back_gap}]]
 put_macro $level_two $x $bottom MY
 put_macro $classes $x [expr {$bottom + $l2_height + $back_gap}] MY
-check_macros $macro_orientations
+
+proc shift_macro {macro shift} {
+  lassign [$macro getLocation] x y
+  $macro setPlacementStatus PLACED
+  $macro setLocation $x [expr {$y + $shift}]
+  $macro setPlacementStatus FIRM
+}
+
+# Put the macro pins on the M4 tracks
+# A macro whose pins fall between M4 tracks leaves the router no access
+# point, so it is moved onto the nearest track.
+set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$track_grid getGridPatternY 0] track_origin track_count track_step
+foreach macro [block_macros] {
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set pin_box [$iterm getBBox]
+      break
+    }
+  }
+  set offset [expr {(([$pin_box yMin] + [$pin_box yMax]) / 2 - $track_origin) % $track_step}]
+  if {$offset != 0} {
+    set shift [expr {$offset <= $track_step / 2 ? -$offset : $track_step - $offset}]
+    shift_macro $macro $shift
+    flow_step "[$macro getName] moved by $shift nm onto the M4 tracks"
+  }
+}
+
+# Part the stacked macros
+# A pin 48 nm from a macro's lower edge cannot be reached when another
+# macro abuts there, and the macros' own M4 must keep 72 nm apart, which
+# is the spacing to wide metal. Each macro that stands on another is
+# raised to two M4 pitches above it, which takes the top of a full column
+# up to 288 nm into the core margin.
+set macro_gap [expr {2 * $track_step}]
+set columns [dict create]
+foreach macro [block_macros] {
+  dict lappend columns [[$macro getBBox] xMin] [list [[$macro getBBox] yMin] $macro]
+}
+dict for {column members} $columns {
+  set below ""
+  set shift 0
+  foreach member [lsort -integer -index 0 $members] {
+    set macro [lindex $member 1]
+    if {$below ne ""} {
+      set gap [expr {[[$macro getBBox] yMin] - [[$below getBBox] yMax] + $shift}]
+      set shift [expr {max(0, $shift + $macro_gap - $gap)}]
+    }
+    if {$shift > 0} {
+      shift_macro $macro $shift
+      flow_step "[$macro getName] raised by $shift nm"
+    }
+    set below $macro
+  }
+}
+check_macros $macro_orientations die
 
 # Keep room at macro pins
 # The fakeram inputs need hold buffers at every corner, so a band in front

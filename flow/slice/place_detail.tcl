@@ -20,7 +20,7 @@ optimize_mirroring
 check_placement -verbose
 
 check_constraints $::env(REPORTS)/3_3_check_setup.txt
-check_macros $macro_orientations
+check_macros $macro_orientations die
 check_supplies $supply_nets
 report_placed_timing $::env(REPORTS)/3_3_paths.txt $setup_limits
 flow_step [format "utilization %.1f%%" [expr {100 * [design_utilization]}]]

@@ -74,7 +74,7 @@ foreach chain $chains {
 buffer_scan_enable $scan_enable
 
 check_constraints $::env(REPORTS)/3_2_check_setup.txt
-check_macros $macro_orientations
+check_macros $macro_orientations die
 # Cells are not yet on their rows, so only the grid and the cells' supply
 # nets are checked here.
 check_supplies $supply_nets -floorplanning
