@@ -69,6 +69,16 @@ means that the run did not reach the stage that gives the figure.
      - --
      - --
      - 9326bf7
+   * - 2026-12-20-top-route
+     - top
+     - GDS, whole sign-off stopped in DRC
+     - clk +15.1, bus_clk +30.7 (flow, extracted); rst_n -35.3 in sign-off
+     - rst_n and pwr_sw_good paths only
+     - +3.4 (FF)
+     - 0
+     - 0 router markers; sign-off DRC unfinished
+     - 28,666 cells, 79.8%
+     - 2e5b66d
 
 Overflow is that of the global route estimate at the end of placement. The
 top's estimate needed nine rounds to clear 577 overflowing edges, all at the
