@@ -1,3 +1,4 @@
+# Hand-written bad input of the layout check: a turned macro, pins on the wrong edges and layer, no scan
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

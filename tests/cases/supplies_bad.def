@@ -1,3 +1,4 @@
+# Hand-written bad input of the supply check: slice 5 on VDD, an east clamp cell on VDD_SW, bumps on the wrong layer and column
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
