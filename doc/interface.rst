@@ -127,7 +127,10 @@ The ``resN_tag``, ``resN_src_group``, ``resN_dst_group`` and ``resN_action``
 outputs are 0 in every cycle in which ``resN_valid`` is 0.
 
 When ``rst_n`` falls, every ``descN_ready`` and ``resN_valid`` falls at once.
-Descriptors in flight are then dropped without a result.
+Descriptors in flight are then dropped without a result. Results of an east
+slice in flight when VDD_SW fails are lost behind its closed clamp.
+``DEFAULT_ACTION`` is a static setting: a descriptor whose contract lookup
+misses while the register is written may carry the old or the new value.
 
 Each descriptor is looked up as follows.
 
@@ -427,6 +430,11 @@ insert. If an entry read during execution is not the one found by the
 search, the insert stops with code 3 (path lost), and every key is still
 present.
 
+Within a bucket, slot 0 is taken before slot 1. Level-one indices at or
+above ``L1_FANOUT`` are not stored: a write to them is ignored and a
+``READ`` of them returns 0. Find, delete and ``READ`` act on slice 0 as it
+is, so they are allowed while its tables are invalid.
+
 Delete and find
 ~~~~~~~~~~~~~~~
 
@@ -543,4 +551,6 @@ The 576-bit bus passes through two register stages on ``bus_clk``, so a word
 presented with ``bus_in_valid`` leaves on ``bus_out_data`` with
 ``bus_out_valid`` two cycles later. The data registers load only when their
 valid input is 1, and ``bus_out_data`` holds its last value while
-``bus_out_valid`` is 0.
+``bus_out_valid`` is 0. The one exception is the edge at which ``bus_rst_n``
+clears the valid bits: a word in flight may still load the output data
+register there, with ``bus_out_valid`` at 0.

@@ -16,8 +16,8 @@ from the RTL of ``design.json``, the two bench files and the memory models.
 You choose a run with ``+test=NAME`` and may add ``+period_ns=`` for the
 ``clk`` period. A run passes when its last line is ``BENCH PASS``. Every
 failure prints a line that begins with ``BENCH FAIL`` and gives the cycle, and
-a run stops after 20 of them. A watchdog ends a run that has not finished
-after 250 us of simulated time.
+a run stops after 20 of them. A watchdog ends a run that takes more than
+about twice its usual simulated time.
 
 The clocks are ``clk`` at 0.833 ns, ``bus_clk`` at 0.952 ns and ``pclk`` at
 10 ns. While a run loads its tables, ``pclk`` runs at 2.5 ns instead, because
@@ -68,8 +68,8 @@ no path of 16 moves, and the rows that ``READ`` returns. It holds both range
 copies and the live copy, and the range search is computed as Mahseer-GPL
 interface, section "Range search" gives it.
 
-The bus is driven at full rate with every word flipping half of its 576
-bits. Each word must leave two ``bus_clk`` edges later with the same data,
+The bus carries a word in every ``bus_clk`` cycle (in 70% of them in the
+reset_bus run), and every word flips half of its 576 bits. Each word must leave two ``bus_clk`` edges later with the same data,
 and ``bus_out_data`` must hold while ``bus_out_valid`` is 0. The one
 exception is the edge at which ``bus_rst_n`` clears the valid bits, where a
 word in flight may still load the output register.
@@ -174,26 +174,27 @@ Run time
 Together the runs must finish within 40 s. The design simulates at about
 10,000 ``clk`` cycles a second, so the bench has about 400,000 cycles in all,
 and most of them go to the register path and to the engine. The relocation
-run spends 190,000 cycles on its 1,740 inserts of about 100 cycles each, and
-the power run 44,000 cycles on its two reloads of 1,409 rows. The table gives
-simulated time, which does not change from machine to machine, and the wall
-time of one run of the whole set on a loaded machine.
+run spends about 185,000 cycles on its 1,740 inserts, and the power run
+44,000 cycles on its two reloads of 1,409 rows. The table gives simulated
+time, which does not change from machine to machine, and the wall time of
+one run of the whole set on a shared machine. The wall time rose to about
+40 s when the machine was fully loaded.
 
 ==========  ==============  ===========
 Run         Simulated (us)  Wall (s)
 ==========  ==============  ===========
-workload    15              1.4
+workload    15              1.9
 reset_clk   20              1.6
-reset_bus   6               0.8
-reset_apb   7               1.0
-relocation  181             19.0
-swap        11              1.4
-reload      10              1.3
-power       55              7.3
-power_loss  6               0.8
-apb_errors  9               1.0
-replace     8               1.3
-total       328             36.9
+reset_bus   6               0.5
+reset_apb   7               0.7
+relocation  178             18.5
+swap        11              1.2
+reload      10              1.6
+power       55              4.9
+power_loss  6               0.7
+apb_errors  9               0.9
+replace     8               1.1
+total       325             33.4
 ==========  ==============  ===========
 
 What is not covered

@@ -157,6 +157,7 @@ module mahseer_tb;
   // Failures and progress
   int failures = 0;
   string test_name = "workload";
+  real watchdog_ns = 30000.0;
 
   function automatic void fail(string text);
     if (failures >= 20)
@@ -647,27 +648,30 @@ module mahseer_tb;
   bit apb_answer_aborted;
   int apb_wait_limit = 64;
 
+  // Drive at falling edges, so a request posted at the edge that ends an access follows it at once
   initial begin
-    bit back_to_back = 0;
+    @(negedge pclk);
     forever begin
       apb_request_t request;
       int waited;
-      if (apb_queue.size() == 0)
+      if (apb_queue.size() == 0) begin
+        apb_sel = 1'b0;
+        apb_enable = 1'b0;
         @(apb_posted_event);
+        @(negedge pclk);
+      end
       request = apb_queue.pop_front();
-      waited = 0;
-      if (!back_to_back)
-        @(posedge pclk);
-      apb_sel <= 1'b1;
-      apb_enable <= 1'b0;
-      apb_write <= request.write;
-      apb_addr <= request.addr;
-      apb_wdata <= request.wdata;
-      @(posedge pclk);
-      apb_enable <= 1'b1;
+      apb_sel = 1'b1;
+      apb_enable = 1'b0;
+      apb_write = request.write;
+      apb_addr = request.addr;
+      apb_wdata = request.wdata;
+      @(negedge pclk);
+      apb_enable = 1'b1;
       apb_answer_data = '0;
       apb_answer_error = 0;
       apb_answer_aborted = 0;
+      waited = 0;
       forever begin
         @(posedge pclk);
         if (!presetn) begin
@@ -686,12 +690,10 @@ module mahseer_tb;
           break;
         end
       end
-      apb_sel <= 1'b0;
-      apb_enable <= 1'b0;
       apb_served++;
       ->apb_served_event;
-      #0;
-      back_to_back = apb_queue.size() > 0 && !apb_answer_aborted;
+      @(negedge pclk);
+      apb_enable = 1'b0;
     end
   end
 
@@ -2243,6 +2245,16 @@ module mahseer_tb;
     end
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
+      "relocation":
+        watchdog_ns = 300000.0;
+      "power":
+        watchdog_ns = 110000.0;
+      "workload", "reset_clk", "swap", "reload":
+        watchdog_ns = 40000.0;
+      default:
+        ;
+    endcase
+    case (test_name)
       "workload":
         test_workload();
       "reset_clk":
@@ -2278,9 +2290,11 @@ module mahseer_tb;
     $finish;
   end
 
+  // Give each run about twice the time it needs
   initial begin
-    #(250000.0);
-    fail("watchdog: the run did not finish in 250 us");
+    #(1.0);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: the run did not finish in %0.0f us", watchdog_ns / 1000.0));
     $display("BENCH FAIL: watchdog");
     $finish;
   end
