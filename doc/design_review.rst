@@ -44,8 +44,10 @@ Findings
        lost and W is held twice, in every slice.
      - Every row write is built from the row's current contents, read fresh
        from slice 0.
-     - bench run test=relocation, directed case, and the relocation model
-       of ``make model``
+     - the engine's unit bench ``tests/unit/engine_tb.sv`` (7 of 16
+       inserts wrote one bucket twice, no key lost) and the relocation model
+       of ``make model``; bench run test=relocation offers the case, but the
+       engine's search placed the key by a shorter path there
    * - R3
      - high
      - A reload writes only woken slices, whose lookups are off, so the
@@ -151,9 +153,10 @@ Findings
        so it moves the wrong key and another key is lost.
      - The search rejects any slot already on the path. The other slot of a
        bucket on the path stays allowed.
-     - bench run test=relocation, directed case, and the relocation model
-       run with the rule off and on; the engine's unit bench
-       ``tests/unit/engine_tb.sv``
+     - the relocation model run with the rule off and on, and the engine's
+       unit bench ``tests/unit/engine_tb.sv`` (16 inserts whose walks came
+       back to a bucket, no slot taken twice); bench run test=relocation
+       checks every key after the inserts
    * - D3
      - high
      - The rule of R7 (lookups only after a clear) refuses a slice that was
