@@ -61,7 +61,7 @@ L1_FANOUT ?=
 SLICE_PARAMETERS := $(if $(L1_FANOUT),L1_FANOUT=$(L1_FANOUT))
 
 
-.PHONY: function-check function-slice function-mahseer mahseer-early
+.PHONY: function-check function-slice function-mahseer mahseer-early unit-engine
 .PHONY: all check model check-scripts check-flow slice slice-ci slice-synth slice-floorplan slice-pdn slice-place \
   slice-check slice-check-placed slice-equivalence slice-early slice-size slice-abstract slice-picture \
   slice-cts slice-route-global slice-route-detail slice-final slice-gds slice-handoff \
@@ -74,7 +74,7 @@ SLICE_PARAMETERS := $(if $(L1_FANOUT),L1_FANOUT=$(L1_FANOUT))
 all: slice
 
 # What CI runs
-check: function-check slice-ci mahseer-early
+check: function-check unit-engine slice-ci mahseer-early
 
 # Sign-off's function checks at both levels, each in a folder of its own
 FUNCTION_CHECKS ?= lock,design,bench,mutants
@@ -85,6 +85,16 @@ function-slice:
 
 function-mahseer:
 	signoff run signoff/mahseer.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/mahseer.function
+
+# Unit bench of the update engine, with a model of slice 0's tables
+ENGINE_UNIT := $(BUILD)/unit/engine
+unit-engine:
+	@mkdir -p $(ENGINE_UNIT)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --Mdir $(ENGINE_UNIT) -o engine_tb --top-module engine_tb \
+	  rtl/mahseer_pkg.sv rtl/mahseer_hash.sv rtl/mahseer_engine_path.sv rtl/mahseer_engine.sv \
+	  tests/unit/engine_tb.sv > $(ENGINE_UNIT)/build.log
+	$(ENGINE_UNIT)/engine_tb
 
 # Early sign-off of the top on its synthesized netlist
 mahseer-early: $(TOP)/1_synth.v
