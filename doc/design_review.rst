@@ -66,7 +66,7 @@ Findings
        and fails the goal.
      - ``lookup_mps`` counts the lowest slice's descriptors over whole
        128-slot frames in steady state.
-     - the ``lookup_mps`` figure of bench run test=workload (595.7), judged by
+     - the ``lookup_mps`` figure of bench run test=workload (595.9), judged by
        the goals check of a whole run
    * - R5
      - high

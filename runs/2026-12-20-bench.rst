@@ -1,9 +1,10 @@
 Testbench and mutants on the first whole RTL
 ============================================
 
-Sign-off's function checks were run at both levels on the RTL and bench of
-commit 9326bf7 (``signoff run ... --only lock,design,bench,mutants``), as CI
-runs them. The slice is tested where it stands, as ``dut.u_slice0`` of the
+Sign-off's function checks were run at both levels as CI runs them
+(``signoff run ... --only lock,design,bench,mutants``), first on the RTL and
+bench of commit 9326bf7 and last on the finished bench of commit 48a5fdb,
+from a clean clone with an empty HOME. The slice is tested where it stands, as ``dut.u_slice0`` of the
 top's bench.
 
 First runs
@@ -32,16 +33,18 @@ Results
 -------
 
 ============================  ===============  ===============
-Figure                        Slice            Top
+Figure (commit 48a5fdb)       Slice            Top
 ============================  ===============  ===============
 bench runs passed             11 of 11         11 of 11
-lookup_mps (lowest slice)     595.7            595.7
+lookup_mps (lowest slice)     595.9            595.9
 latency_cycles                10               10
-mutants, all modules          28 of 30         26 of 30
+mutants, all modules          28 of 30         27 of 30
 mutants, control              18 of 20         18 of 20
-RTL simulation time           34.9 s           28.2 s
-mutant check time             425 s            696 s
+RTL simulation time           33.7 s           34.4 s
+mutant check time             280 s            about 600 s
 ============================  ===============  ===============
+
+At commit 9326bf7 the top caught 26 of 30 and lookup_mps read 595.7.
 
 The goal for ``lookup_mps`` is 595.24 and for ``latency_cycles`` at most 14.
 
@@ -61,7 +64,7 @@ These survivors pass the bars but still want a better test:
   left high across a ``clk`` reset;
 * top 17: the path check's read of entry 16 of the relocation path, reached
   only by a path of 16 moves;
-* top 24 and 25: bits of level-one and level-two boundaries of one slice;
+* top 25: a bit of a level-two boundary of slice 1 stuck at 1;
 * top 99: ``first_q`` of the engine stuck at 0.
 
 Not run here: coverage, gate-level simulation and the power workload.

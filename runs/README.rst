@@ -68,7 +68,7 @@ means that the run did not reach the stage that gives the figure.
      - --
      - --
      - --
-     - 9326bf7
+     - 48a5fdb
    * - 2026-12-20-top-route
      - top
      - GDS, whole sign-off stopped in DRC
