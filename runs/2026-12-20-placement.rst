@@ -76,8 +76,9 @@ the path delay group failed by 275.0 ps on combinational paths from
 result outputs (728 ps against the 453 ps that the reset's 833 ps bound
 leaves after the 380 ps output budget). In the other ``clk`` came to
 -40.0 ps on the broadcast from ``u_bcast.half_data[1]`` to ``upd_wdata`` of
-slices 3 and 7, through six buffers on a long wire. Both went to the RTL's
-and the constraints' owners, and neither shows in the present RTL.
+slices 3 and 7, through six buffers on a long wire. The RTL's broadcast
+stages and the reset gating were reworked after these runs, and neither
+path shows in the present RTL.
 
 Top scan chains and supplies
 ----------------------------
