@@ -476,8 +476,9 @@ $(TOP)/bump_sources.toml: $(TOP)/3_3_place_detail.odb scripts/bump_sources.tcl
 
 # The supply check on its bad input, which needs the slice's outline
 check-supplies: $(SLICE_LEF)
-	@echo "check-supplies: supplies of tests/cases/supplies_bad.def, which must fail"
-	@if SETTINGS=flow/mahseer/settings.tcl DEF_FILE=tests/cases/supplies_bad.def \
+	@tclsh tests/cases/bad_layouts.tcl $(BUILD)/cases
+	@echo "check-supplies: supplies of $(BUILD)/cases/supplies_bad.def, which must fail"
+	@if SETTINGS=flow/mahseer/settings.tcl DEF_FILE=$(BUILD)/cases/supplies_bad.def \
 	  EXTRA_LEFS=$(SLICE_LEF) $(CHECK_RUN) scripts/check_supplies.tcl; then \
 	  echo "check-supplies: the supply check passed a switched slice on VDD"; exit 1; fi
 	@echo "check-supplies: 1 passed, 0 failed"
@@ -489,8 +490,9 @@ check-scripts:
 	@echo "check-scripts: SLVT count of tests/cases/slvt_heavy.v, which must fail"
 	@if tclsh scripts/slvt_share.tcl tests/cases/slvt_heavy.v 25; then \
 	  echo "check-scripts: the SLVT count passed a netlist two thirds SLVT"; exit 1; fi
-	@echo "check-scripts: layout targets of tests/cases/layout_bad.def, which must fail"
-	@if SETTINGS=flow/slice/settings.tcl DEF_FILE=tests/cases/layout_bad.def \
+	@tclsh tests/cases/bad_layouts.tcl $(BUILD)/cases
+	@echo "check-scripts: layout targets of $(BUILD)/cases/layout_bad.def, which must fail"
+	@if SETTINGS=flow/slice/settings.tcl DEF_FILE=$(BUILD)/cases/layout_bad.def \
 	  $(CHECK_RUN) scripts/check_layout.tcl; then \
 	  echo "check-scripts: the layout check passed a turned macro"; exit 1; fi
 	@echo "check-scripts: port removal on a netlist without the port, which must fail"

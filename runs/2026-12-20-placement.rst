@@ -144,7 +144,7 @@ The bump sites are written as five feed points a bump, on the strap under
 each pad, into ``build/mahseer/bump_sources.toml`` by
 ``scripts/bump_sources.tcl``, in the form of the power analysis's sources.
 ``scripts/check_supplies.tcl`` holds the placed top to the supply plan,
-and fails on ``tests/cases/supplies_bad.def``::
+and fails on the bad input that ``tests/cases/bad_layouts.tcl`` writes::
 
     check_supplies: PASS slice_supplies: 8 slices on their nets, every strap reached
     check_supplies: PASS east_clamps: 412 cells of u_clamp4, u_clamp5, u_clamp6, u_clamp7 on VDD rails

@@ -1,5 +1,44 @@
-# Hand-written bad input of the supply check: slice 5 on VDD, an east clamp cell on VDD_SW, bumps on the wrong layer and column
-VERSION 5.8 ;
+# Bad layouts for the own checks
+
+# Write each hand-made bad input into the folder given, so that the
+# layout and supply checks can be seen to fail on it.
+set folder [lindex $argv 0]
+file mkdir $folder
+
+# Slice: a turned macro, pins on the wrong edges and layer, no scan
+set channel [open [file join $folder layout_bad.def] w]
+puts -nonewline $channel {VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN mahseer_slice ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 100000 100000 ) ;
+COMPONENTS 2 ;
+    - u_macro fakeram_256x64 + FIXED ( 2160 2160 ) E ;
+    - u_flop DFFHQNx1_ASAP7_75t_R + PLACED ( 60000 50000 ) N ;
+END COMPONENTS
+PINS 2 ;
+    - desc_valid + NET desc_valid + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -12 -12 ) ( 12 12 )
+        + PLACED ( 99988 50000 ) N ;
+    - upd_valid + NET upd_valid + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M7 ( -12 -12 ) ( 12 12 )
+        + PLACED ( 12 40000 ) N ;
+END PINS
+NETS 2 ;
+    - desc_valid ( PIN desc_valid ) ( u_flop D ) + USE SIGNAL ;
+    - upd_valid ( PIN upd_valid ) + USE SIGNAL ;
+END NETS
+END DESIGN
+}
+close $channel
+puts "bad_layouts: [file join $folder layout_bad.def]"
+
+# Top: slice 5 on VDD, an east clamp cell on VDD_SW, bumps on the wrong layer and column
+set channel [open [file join $folder supplies_bad.def] w]
+puts -nonewline $channel {VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN mahseer ;
@@ -35,3 +74,6 @@ SPECIALNETS 3 ;
     - VSS ( PIN bump_VSS_0 ) ( * VSS ) + USE GROUND ;
 END SPECIALNETS
 END DESIGN
+}
+close $channel
+puts "bad_layouts: [file join $folder supplies_bad.def]"
