@@ -15,3 +15,6 @@ EQUIVALENCE_RUN = tools/equivalence.sh
 
 # simulation
 SIM_RUN = poppy sim
+
+# Tool commands of the further checks
+include $(sort $(wildcard tools/mk/*.mk))
