@@ -54,7 +54,8 @@ RTL_FILES := rtl/mahseer_pkg.sv $(filter-out rtl/mahseer_pkg.sv,$(sort $(wildcar
 SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/slice.json"))["files"]))' 2>/dev/null)
 SLICE_SDC ?= constraints/slice/func.sdc
 TOP_SDC ?= constraints/mahseer/func.sdc
-SDC_INPUTS := $(wildcard constraints/*/*.sdc)
+SLICE_SDC_INPUTS := $(wildcard constraints/slice/*.sdc)
+TOP_SDC_INPUTS := $(wildcard constraints/mahseer/*.sdc)
 
 # Slice size parameter, empty for the RTL's own value
 L1_FANOUT ?=
@@ -134,7 +135,7 @@ slice-ci: slice-equivalence slice-check check-scripts check-flow slice-early
 
 SLICE_ENV := DESIGN_TOP=mahseer_slice SDC_FILE=$(SLICE_SDC) NETLIST=$(SLICE)/1_synth.v
 
-$(SLICE)/1_synth.sum: $(SLICE_RTL) $(SDC_INPUTS) tools/synth.tcl FORCE
+$(SLICE)/1_synth.sum: $(SLICE_RTL) $(SLICE_SDC_INPUTS) tools/synth.tcl FORCE
 	@test -n "$(SLICE_RTL)" || { echo "no slice RTL list in designs/slice.json"; exit 1; }
 	$(call stamp,$(SLICE_SDC) $(SLICE_PARAMETERS) $(DONT_USE))
 
@@ -150,7 +151,7 @@ DESIGN_TOP=$(2) NETLIST=$(1)/1_synth.v STAGES_DIR=$(1)/1_synth_stages \
   $(SYNTH_RUN) 2>&1 | tee $(1)/logs/1_synth.log
 endef
 
-$(SLICE)/2_1_floorplan.sum: $(SLICE)/1_synth.v $(SDC_INPUTS) flow/common.tcl \
+$(SLICE)/2_1_floorplan.sum: $(SLICE)/1_synth.v $(SLICE_SDC_INPUTS) flow/common.tcl \
     flow/slice/settings.tcl flow/slice/floorplan.tcl FORCE
 	$(call stamp,$(SLICE_SDC))
 $(SLICE)/2_1_floorplan.odb: $(SLICE)/2_1_floorplan.sum
@@ -168,19 +169,19 @@ $(SLICE)/2_3_scan_swap.sum: $(SLICE)/2_2_pdn.odb flow/common.tcl flow/slice/sett
 $(SLICE)/2_3_scan_swap.odb: $(SLICE)/2_3_scan_swap.sum
 	$(SLICE_ENV) $(call layout,slice,scan_swap,2_3_scan_swap)
 
-$(SLICE)/3_1_place_global.sum: $(SLICE)/2_3_scan_swap.odb $(SDC_INPUTS) flow/common.tcl \
+$(SLICE)/3_1_place_global.sum: $(SLICE)/2_3_scan_swap.odb $(SLICE_SDC_INPUTS) flow/common.tcl \
     flow/slice/settings.tcl flow/slice/place_global.tcl FORCE
 	$(call stamp,$(SLICE_SDC))
 $(SLICE)/3_1_place_global.odb: $(SLICE)/3_1_place_global.sum
 	$(SLICE_ENV) $(call layout,slice,place_global,3_1_place_global)
 
-$(SLICE)/3_2_scan_stitch.sum: $(SLICE)/3_1_place_global.odb $(SDC_INPUTS) flow/common.tcl \
+$(SLICE)/3_2_scan_stitch.sum: $(SLICE)/3_1_place_global.odb $(SLICE_SDC_INPUTS) flow/common.tcl \
     flow/slice/settings.tcl flow/slice/scan_stitch.tcl FORCE
 	$(call stamp,$(SLICE_SDC))
 $(SLICE)/3_2_scan_stitch.odb: $(SLICE)/3_2_scan_stitch.sum
 	$(SLICE_ENV) $(call layout,slice,scan_stitch,3_2_scan_stitch)
 
-$(SLICE)/3_3_place_detail.sum: $(SLICE)/3_2_scan_stitch.odb $(SDC_INPUTS) flow/common.tcl \
+$(SLICE)/3_3_place_detail.sum: $(SLICE)/3_2_scan_stitch.odb $(SLICE_SDC_INPUTS) flow/common.tcl \
     flow/slice/settings.tcl flow/slice/place_detail.tcl FORCE
 	$(call stamp,$(SLICE_SDC))
 $(SLICE)/3_3_place_detail.odb: $(SLICE)/3_3_place_detail.sum
@@ -217,7 +218,7 @@ slice-size:
 # Views of the placed slice for the top
 # The views come from constraints without port drivers.
 slice-abstract: $(SLICE)/mahseer_slice.lef
-$(SLICE)/4_abstract.sum: $(SLICE)/3_3_place_detail.odb $(SDC_INPUTS) flow/common.tcl \
+$(SLICE)/4_abstract.sum: $(SLICE)/3_3_place_detail.odb $(SLICE_SDC_INPUTS) flow/common.tcl \
     flow/slice/abstract.tcl FORCE
 	$(call stamp)
 $(SLICE)/mahseer_slice.lef $(SLICE)/mahseer_slice_ss.lib $(SLICE)/mahseer_slice_tt.lib \
@@ -235,7 +236,7 @@ SLICE_ROUTE_ENV := $(SLICE_ENV) FAST_LIB_FILES="$(call corner_libs,FF)"
 
 slice-cts: $(SLICE)/4_1_cts.odb
 
-$(SLICE)/4_1_cts.sum: $(SLICE)/3_3_place_detail.odb $(SDC_INPUTS) flow/common.tcl \
+$(SLICE)/4_1_cts.sum: $(SLICE)/3_3_place_detail.odb $(SLICE_SDC_INPUTS) flow/common.tcl \
     flow/slice/settings.tcl flow/slice/cts.tcl FORCE
 	$(call stamp,$(SLICE_SDC))
 $(SLICE)/4_1_cts.odb: $(SLICE)/4_1_cts.sum
@@ -243,7 +244,7 @@ $(SLICE)/4_1_cts.odb: $(SLICE)/4_1_cts.sum
 
 slice-route-global: $(SLICE)/5_1_route_global.odb
 
-$(SLICE)/5_1_route_global.sum: $(SLICE)/4_1_cts.odb $(SDC_INPUTS) flow/common.tcl \
+$(SLICE)/5_1_route_global.sum: $(SLICE)/4_1_cts.odb $(SLICE_SDC_INPUTS) flow/common.tcl \
     flow/slice/settings.tcl flow/slice/route_global.tcl FORCE
 	$(call stamp,$(SLICE_SDC))
 $(SLICE)/5_1_route_global.odb: $(SLICE)/5_1_route_global.sum
@@ -251,7 +252,7 @@ $(SLICE)/5_1_route_global.odb: $(SLICE)/5_1_route_global.sum
 
 slice-route-detail: $(SLICE)/5_2_route_detail.odb
 
-$(SLICE)/5_2_route_detail.sum: $(SLICE)/5_1_route_global.odb $(SDC_INPUTS) flow/common.tcl \
+$(SLICE)/5_2_route_detail.sum: $(SLICE)/5_1_route_global.odb $(SLICE_SDC_INPUTS) flow/common.tcl \
     flow/slice/settings.tcl flow/slice/route_detail.tcl FORCE
 	$(call stamp,$(SLICE_SDC))
 $(SLICE)/5_2_route_detail.odb: $(SLICE)/5_2_route_detail.sum
@@ -260,7 +261,7 @@ $(SLICE)/5_2_route_detail.odb: $(SLICE)/5_2_route_detail.sum
 # The final database, DEF, netlist, SDC and SPEF
 slice-final: $(SLICE)/6_final.odb
 
-$(SLICE)/6_final.sum: $(SLICE)/5_2_route_detail.odb $(SDC_INPUTS) flow/common.tcl \
+$(SLICE)/6_final.sum: $(SLICE)/5_2_route_detail.odb $(SLICE_SDC_INPUTS) flow/common.tcl \
     flow/slice/settings.tcl flow/slice/final.tcl FORCE
 	$(call stamp,$(SLICE_SDC))
 $(SLICE)/6_final.odb: $(SLICE)/6_final.sum
@@ -280,7 +281,7 @@ HANDOFF := $(SLICE)/handoff
 slice-handoff: $(HANDOFF)/mahseer_slice.gds $(HANDOFF)/mahseer_slice.v $(HANDOFF)/mahseer_slice.sdc \
   $(HANDOFF)/mahseer_slice.lef
 
-$(SLICE)/7_views.sum: $(SLICE)/6_final.odb $(SDC_INPUTS) flow/common.tcl flow/slice/views.tcl FORCE
+$(SLICE)/7_views.sum: $(SLICE)/6_final.odb $(SLICE_SDC_INPUTS) flow/common.tcl flow/slice/views.tcl FORCE
 	$(call stamp)
 $(HANDOFF)/mahseer_slice.lef $(foreach corner,ss tt ff,$(HANDOFF)/mahseer_slice_$(corner).lib \
     $(HANDOFF)/mahseer_slice_$(corner).spef) &: $(SLICE)/7_views.sum
@@ -329,13 +330,13 @@ mahseer: $(TOP)/3_3_place_detail.odb mahseer-picture mahseer-check mahseer-bumps
 mahseer-synth: $(TOP)/1_synth.v
 mahseer-place: $(TOP)/3_3_place_detail.odb
 
-$(TOP)/1_synth.sum: $(RTL_FILES) $(SDC_INPUTS) $(SLICE_VIEWS) tools/synth.tcl FORCE
+$(TOP)/1_synth.sum: $(RTL_FILES) $(TOP_SDC_INPUTS) $(SLICE_VIEWS) tools/synth.tcl FORCE
 	$(call stamp,$(TOP_SDC) $(DONT_USE))
 $(TOP)/1_synth.v: $(TOP)/1_synth.sum
 	$(TOP_ENV) $(call synthesize,$(TOP),mahseer,$(TOP_SDC),,,$(RTL_FILES))
 	tclsh scripts/slvt_share.tcl $@ 25
 
-$(TOP)/2_1_floorplan.sum: $(TOP)/1_synth.v $(SLICE_VIEWS) $(SDC_INPUTS) flow/common.tcl \
+$(TOP)/2_1_floorplan.sum: $(TOP)/1_synth.v $(SLICE_VIEWS) $(TOP_SDC_INPUTS) flow/common.tcl \
     flow/mahseer/settings.tcl flow/mahseer/floorplan.tcl FORCE
 	$(call stamp,$(TOP_SDC))
 $(TOP)/2_1_floorplan.odb: $(TOP)/2_1_floorplan.sum
@@ -353,19 +354,19 @@ $(TOP)/2_3_scan_swap.sum: $(TOP)/2_2_pdn.odb flow/common.tcl flow/mahseer/settin
 $(TOP)/2_3_scan_swap.odb: $(TOP)/2_3_scan_swap.sum
 	$(TOP_ENV) $(call layout,mahseer,scan_swap,2_3_scan_swap)
 
-$(TOP)/3_1_place_global.sum: $(TOP)/2_3_scan_swap.odb $(SDC_INPUTS) flow/common.tcl \
+$(TOP)/3_1_place_global.sum: $(TOP)/2_3_scan_swap.odb $(TOP_SDC_INPUTS) flow/common.tcl \
     flow/mahseer/settings.tcl flow/mahseer/place_global.tcl FORCE
 	$(call stamp,$(TOP_SDC))
 $(TOP)/3_1_place_global.odb: $(TOP)/3_1_place_global.sum
 	$(TOP_ENV) $(call layout,mahseer,place_global,3_1_place_global)
 
-$(TOP)/3_2_scan_stitch.sum: $(TOP)/3_1_place_global.odb $(SDC_INPUTS) flow/common.tcl \
+$(TOP)/3_2_scan_stitch.sum: $(TOP)/3_1_place_global.odb $(TOP_SDC_INPUTS) flow/common.tcl \
     flow/mahseer/settings.tcl flow/mahseer/scan_stitch.tcl FORCE
 	$(call stamp,$(TOP_SDC))
 $(TOP)/3_2_scan_stitch.odb: $(TOP)/3_2_scan_stitch.sum
 	$(TOP_ENV) $(call layout,mahseer,scan_stitch,3_2_scan_stitch)
 
-$(TOP)/3_3_place_detail.sum: $(TOP)/3_2_scan_stitch.odb $(SDC_INPUTS) flow/common.tcl \
+$(TOP)/3_3_place_detail.sum: $(TOP)/3_2_scan_stitch.odb $(TOP_SDC_INPUTS) flow/common.tcl \
     flow/mahseer/settings.tcl flow/mahseer/place_detail.tcl FORCE
 	$(call stamp,$(TOP_SDC))
 $(TOP)/3_3_place_detail.odb: $(TOP)/3_3_place_detail.sum
@@ -383,7 +384,7 @@ SLICE_INSERTION = $(shell sed -n 's/^flow: ss view: clk mean arrival at the regi
 mahseer-cts: $(TOP)/4_1_cts.odb
 
 $(TOP)/4_1_cts.sum: $(TOP)/3_3_place_detail.odb $(SLICE_VIEWS) $(HANDOFF)/mahseer_slice_ff.lib \
-    $(SDC_INPUTS) flow/common.tcl flow/mahseer/settings.tcl flow/mahseer/cts.tcl FORCE
+    $(TOP_SDC_INPUTS) flow/common.tcl flow/mahseer/settings.tcl flow/mahseer/cts.tcl FORCE
 	$(call stamp,$(TOP_SDC))
 $(TOP)/4_1_cts.odb: $(TOP)/4_1_cts.sum
 	@test -n "$(SLICE_INSERTION)" || { echo "no insertion delay in $(SLICE)/logs/7_views_ss.log"; exit 1; }
@@ -391,7 +392,7 @@ $(TOP)/4_1_cts.odb: $(TOP)/4_1_cts.sum
 
 mahseer-route-global: $(TOP)/5_1_route_global.odb
 
-$(TOP)/5_1_route_global.sum: $(TOP)/4_1_cts.odb $(SDC_INPUTS) flow/common.tcl \
+$(TOP)/5_1_route_global.sum: $(TOP)/4_1_cts.odb $(TOP_SDC_INPUTS) flow/common.tcl \
     flow/mahseer/settings.tcl flow/mahseer/route_global.tcl FORCE
 	$(call stamp,$(TOP_SDC))
 $(TOP)/5_1_route_global.odb: $(TOP)/5_1_route_global.sum
@@ -399,7 +400,7 @@ $(TOP)/5_1_route_global.odb: $(TOP)/5_1_route_global.sum
 
 mahseer-route-detail: $(TOP)/5_2_route_detail.odb
 
-$(TOP)/5_2_route_detail.sum: $(TOP)/5_1_route_global.odb $(SDC_INPUTS) flow/common.tcl \
+$(TOP)/5_2_route_detail.sum: $(TOP)/5_1_route_global.odb $(TOP_SDC_INPUTS) flow/common.tcl \
     flow/mahseer/settings.tcl flow/mahseer/route_detail.tcl FORCE
 	$(call stamp,$(TOP_SDC))
 $(TOP)/5_2_route_detail.odb: $(TOP)/5_2_route_detail.sum
@@ -408,7 +409,7 @@ $(TOP)/5_2_route_detail.odb: $(TOP)/5_2_route_detail.sum
 # The final database, DEF, netlist, SDC and SPEF
 mahseer-final: $(TOP)/6_final.odb
 
-$(TOP)/6_final.sum: $(TOP)/5_2_route_detail.odb $(SDC_INPUTS) flow/common.tcl \
+$(TOP)/6_final.sum: $(TOP)/5_2_route_detail.odb $(TOP_SDC_INPUTS) flow/common.tcl \
     flow/mahseer/settings.tcl flow/mahseer/final.tcl FORCE
 	$(call stamp,$(TOP_SDC))
 $(TOP)/6_final.odb: $(TOP)/6_final.sum
@@ -429,7 +430,7 @@ TOP_HANDOFF := $(TOP)/handoff
 mahseer-handoff: $(TOP_HANDOFF)/mahseer.gds $(TOP_HANDOFF)/mahseer.v $(TOP_HANDOFF)/mahseer.sdc \
   $(TOP_HANDOFF)/mahseer.lef
 
-$(TOP)/7_views.sum: $(TOP)/6_final.odb $(SDC_INPUTS) flow/common.tcl flow/mahseer/views.tcl FORCE
+$(TOP)/7_views.sum: $(TOP)/6_final.odb $(TOP_SDC_INPUTS) flow/common.tcl flow/mahseer/views.tcl FORCE
 	$(call stamp)
 $(TOP_HANDOFF)/mahseer.lef $(foreach corner,ss tt ff,$(TOP_HANDOFF)/mahseer_$(corner).lib \
     $(TOP_HANDOFF)/mahseer_$(corner).spef) &: $(TOP)/7_views.sum
@@ -535,3 +536,6 @@ clean-mahseer:
 	rm -rf $(TOP)
 
 FORCE:
+
+# Further checks, one file each
+include $(sort $(wildcard mk/*.mk))
