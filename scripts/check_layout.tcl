@@ -2,9 +2,11 @@
 
 # Usage: openroad -exit scripts/check_layout.tcl with SETTINGS and
 # DEF_FILE set, LEGAL at 1 for a legalized placement, and the kit's LEF
-# files in TECH_LEF, CELL_LEFS and MACRO_LEFS.
+# files in TECH_LEF, CELL_LEFS and MACRO_LEFS. CHECKS may name the items
+# to judge, such as utilization alone on a routed layout.
 set settings $::env(SETTINGS)
 set def_file $::env(DEF_FILE)
+set checks [expr {[info exists ::env(CHECKS)] ? $::env(CHECKS) : ""}]
 puts "check_layout: $def_file against $settings"
 source $settings
 
@@ -19,8 +21,13 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set failures 0
+set judged {}
 
 proc result {name passed detail} {
+  if {$::checks ne "" && $name ni $::checks} {
+    return
+  }
+  lappend ::judged $name
   if {$passed} {
     puts "check_layout: PASS $name: $detail"
   } else {
@@ -50,13 +57,26 @@ proc layer_number {name} {
 }
 
 # Utilization
+# Cells, taps and macros count, and fill and decap cells (LEF class CORE
+# SPACER) do not, so that a routed and filled layout reads as placed.
 if {[info exists utilization]} {
-  set used 0.0
+  set areas [dict create cells 0.0 taps 0.0 macros 0.0 fill 0.0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    switch -- [expr {[$master isBlock] ? "BLOCK" : [$master getType]}] {
+      BLOCK { set kind macros }
+      CORE_WELLTAP { set kind taps }
+      CORE_SPACER { set kind fill }
+      default { set kind cells }
+    }
+    dict set areas $kind [expr {[dict get $areas $kind] + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
-  set share [expr {$used / (double([$core dx]) * [$core dy])}]
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set used [expr {[dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]}]
+  set share [expr {$used / $core_area}]
+  puts [format "check_layout: core %.2f x %.2f um, cells %.0f um2, taps %.0f um2, macros %.0f um2, fill and decap %.0f um2 not counted" \
+    [um [$core dx]] [um [$core dy]] [dict get $areas cells] [dict get $areas taps] \
+    [dict get $areas macros] [dict get $areas fill]]
   lassign $utilization_tolerance below above
   result utilization [expr {$share >= $utilization - $below && $share <= $utilization + $above}] \
     [format "%.1f%% of the core, target %.0f%% (-%.0f, +%.0f)" [expr {100 * $share}] \
@@ -370,7 +390,9 @@ foreach k $scan_chains {
   if {$last ne "NULL" && [regexp $synchronizer_pattern [$last getName]]} {
     lappend chain_faults "chain $k ends on [$last getName]"
   }
-  puts "check_layout: chain $k: $length flops, clock $clocks, rail $rails"
+  if {$checks eq "" || "scan_chains" in $checks} {
+    puts "check_layout: chain $k: $length flops, clock $clocks, rail $rails"
+  }
   incr chained $length
 }
 if {$chained != $scan_flops} {
@@ -379,6 +401,12 @@ if {$chained != $scan_flops} {
 result scan_chains [expr {[llength $chain_faults] == 0}] \
   [expr {[llength $chain_faults] ? [join $chain_faults {; }] : "[llength $scan_chains] chains hold all $scan_flops scan flops"}]
 
+foreach name $checks {
+  if {$name ni $judged} {
+    puts "check_layout: FAIL $name: no such item, or nothing to judge it by in $settings"
+    incr failures
+  }
+}
 if {$failures > 0} {
   puts "check_layout: FAIL, $failures targets missed"
   exit 1

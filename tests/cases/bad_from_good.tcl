@@ -1,0 +1,98 @@
+# Bad inputs from good build files
+
+# Usage: tclsh bad_from_good.tcl KIND INPUT OUTPUT, where INPUT is a good
+# file or folder of the build and OUTPUT the bad copy for an own check to
+# reject.
+lassign $argv kind input output
+if {$output eq ""} {
+  puts "usage: tclsh bad_from_good.tcl clamp_bypass|clamp_enable|slvt|rows|ir_missing|ir_garbled INPUT OUTPUT"
+  exit 2
+}
+
+# Copy an ir folder of a sign-off run by links, without the last rail's voltages
+if {$kind in {ir_missing ir_garbled}} {
+  set rails [lsort [glob -nocomplain -directory $input *.voltage.csv]]
+  if {[llength $rails] == 0} {
+    puts "bad_from_good: FAIL, no rail voltages in $input"
+    exit 1
+  }
+  file delete -force $output
+  file mkdir $output
+  foreach path [glob -directory $input *] {
+    file link -symbolic [file join $output [file tail $path]] [file normalize $path]
+  }
+  set victim [file join $output [file tail [lindex $rails end]]]
+  file delete $victim
+  if {$kind eq "ir_garbled"} {
+    # Cut the voltage off one line in the middle of the file
+    set channel [open [lindex $rails end]]
+    set lines [split [string trimright [read $channel] \n] \n]
+    close $channel
+    set middle [expr {[llength $lines] / 2}]
+    lset lines $middle [join [lrange [split [lindex $lines $middle] ,] 0 end-1] ,]
+    set channel [open $victim w]
+    puts $channel [join $lines \n]
+    close $channel
+  }
+  puts "bad_from_good: $output, $kind, [file tail $victim]"
+  exit 0
+}
+
+set channel [open $input]
+set text [read $channel]
+close $channel
+set changes 0
+
+switch -- $kind {
+  clamp_bypass {
+    # Replace one clamp of slice 5 by a buffer
+    set pattern {AND2x\w+(\s+\\u_clamp5\.gen_cell\[20\]\.u_cell\.u_and\s+\(\.A\([^)]+\)),\s*\.B\([^)]+\),}
+    set changes [regsub $pattern $text {BUFx2_ASAP7_75t_R\1,} text]
+  }
+  clamp_enable {
+    # Drive the enable of one clamp of slice 5 from the data of its neighbour
+    set data {\\u_clamp5\.gen_cell\[20\]\.u_cell\.u_and\s+\(\.A\(([^)]+)\)}
+    if {[regexp $data $text -> net]} {
+      set pattern {(\\u_clamp5\.gen_cell\[21\]\.u_cell\.u_and\s+\(\.A\([^)]+\),\s*\.B\()[^)]+\)}
+      set changes [regsub $pattern $text "\\1$net)" text]
+    }
+  }
+  slvt {
+    # Swap every RVT and LVT cell for its SLVT twin
+    set changes [regsub -all {_ASAP7_75t_(R|L)\M} $text {_ASAP7_75t_SL} text]
+  }
+  rows {
+    # Drop the upper half of the rows, so that the core is half as tall
+    set heights {}
+    foreach {line y} [regexp -all -inline -line {^ROW \S+ \S+ \S+ (\S+) .*$} $text] {
+      lappend heights $y
+    }
+    if {[llength $heights] > 0} {
+      set middle [expr {([tcl::mathfunc::min {*}$heights] + [tcl::mathfunc::max {*}$heights]) / 2}]
+      set kept {}
+      foreach line [split $text \n] {
+        if {[regexp {^ROW \S+ \S+ \S+ (\S+) } $line -> y] && $y > $middle} {
+          incr changes
+          continue
+        }
+        lappend kept $line
+      }
+      set text [join $kept \n]
+    }
+  }
+  default {
+    puts "bad_from_good: unknown kind $kind"
+    exit 2
+  }
+}
+
+# Write the copy
+if {$changes == 0} {
+  puts "bad_from_good: FAIL, nothing to change for $kind in $input"
+  exit 1
+}
+file mkdir [file dirname $output]
+set channel [open $output w]
+puts -nonewline $channel $text
+close $channel
+puts "bad_from_good: $output, $kind, $changes changes"
