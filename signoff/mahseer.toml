@@ -4,10 +4,14 @@ design = "design.json"
 # Long groups at this size get three times their usual time.
 patience = 3
 
+# The build folder, which a trial layout may move elsewhere
+[vars]
+build = "build"
+
 [files]
-synth = "build/mahseer/1_synth.v"
-def = "build/mahseer/6_final.def"
-gds = "build/mahseer/6_final.gds"
+synth = "$build/mahseer/1_synth.v"
+def = "$build/mahseer/6_final.def"
+gds = "$build/mahseer/6_final.gds"
 
 # Power at the bumps
 # Each bump feeds five points on the M9 strap under its pad, as
@@ -733,9 +737,9 @@ reason = "the tester changes scan_en between shift and capture while the clocks 
 # The hardened slice, by the routed slice's hand-off views
 [[macro]]
 name = "mahseer_slice"
-lef = "build/slice/handoff/mahseer_slice.lef"
-gds = "build/slice/handoff/mahseer_slice.gds"
-lib = { slow = "build/slice/handoff/mahseer_slice_ss.lib", typical = "build/slice/handoff/mahseer_slice_tt.lib", fast = "build/slice/handoff/mahseer_slice_ff.lib" }
+lef = "$build/slice/handoff/mahseer_slice.lef"
+gds = "$build/slice/handoff/mahseer_slice.gds"
+lib = { slow = "$build/slice/handoff/mahseer_slice_ss.lib", typical = "$build/slice/handoff/mahseer_slice_tt.lib", fast = "$build/slice/handoff/mahseer_slice_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

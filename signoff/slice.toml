@@ -1,17 +1,20 @@
 include = "signoff/slice.limits.toml"
 design = "designs/slice.json"
 
+[vars]
+# The build folder, which a trial layout may move elsewhere
+build = "build"
+
 # Macro Liberty for the typical corner, which power and drop use. The
 # whole run from the Makefile points it at run-time copies without
 # internal power (make slice-power-libs), since macro_mw below already
 # holds each macro's power.
-[vars]
 macro_power_libs = "$FLOW_HOME/platforms/asap7/lib/NLDM"
 
 [files]
-synth = "build/slice/1_synth.v"
-def = "build/slice/6_final.def"
-gds = "build/slice/6_final.gds"
+synth = "$build/slice/1_synth.v"
+def = "$build/slice/6_final.def"
+gds = "$build/slice/6_final.gds"
 
 # SRAM power at full rate, from the specification
 [power]

@@ -1,18 +1,19 @@
 # Reset and test ports
 
-set outside [at_mean_arrival clk]
-
-# Bound rst_n to one clk period and drop its hold check. It is asserted
-# asynchronously and released through synchronizers on clk, and on pclk for
-# the APB side. In test mode it drives the clk resets directly. The zero
-# delay is there only because check_setup counts a pin that a maximum delay
-# alone bounds as unconstrained.
-set_input_delay {*}$outside 0 [get_ports rst_n]
+# Bound rst_n to one clk period from the pin and drop its hold check. It
+# is asserted asynchronously and released through synchronizers on clk, and
+# on pclk for the APB side. The delay counts from the clock's source rather
+# than from a reference register, since -ignore_clock_latency does not drop
+# that register's 575 ps of tree. In test mode rst_n drives the clk resets
+# directly. The zero delay is there only because check_setup counts a pin
+# that a maximum delay alone bounds as unconstrained.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 set_false_path -hold -from [get_ports rst_n]
 
 # Test controls
 # The tester drives them at the APB rate, with the APB input budget.
+set outside [at_mean_arrival clk]
 set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max 4000 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
