@@ -61,7 +61,8 @@
       "+test=power",
       "+test=power_loss",
       "+test=apb_errors",
-      "+test=replace"
+      "+test=replace",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/plan.rst",

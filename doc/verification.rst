@@ -13,8 +13,18 @@ Running the bench
 
 The bench builds with Verilator (``--binary --timing``, timescale 1ns/1ps)
 from the RTL of ``design.json``, the two bench files and the memory models.
-You choose a run with ``+test=NAME`` and may add ``+period_ns=`` for the
-``clk`` period. A run passes when its last line is ``BENCH PASS``. Every
+You choose a run and its clocks with these plusargs.
+
+=====================  =========  ============================================
+Plusarg                Default    Effect
+=====================  =========  ============================================
+``+test=NAME``         workload   the run, one of the table in `Runs`_
+``+period_ns=P``       0.833      ``clk`` period in ns
+``+load_pclk_ns=P``    2.5        ``pclk`` period in ns while tables are
+                                  loaded
+=====================  =========  ============================================
+
+A run passes when its last line is ``BENCH PASS``. Every
 failure prints a line that begins with ``BENCH FAIL`` and gives the cycle, and
 a run stops after 20 of them. A watchdog ends a run that takes more than
 about twice its usual simulated time.
@@ -26,6 +36,14 @@ the APB path sets the length of every run and the design simulates at about
 handshake, so its function does not depend on the ratio of the clocks. Every
 check of the register interface itself, the resets and the power sequences
 runs with ``pclk`` at 10 ns.
+
+Power is judged on the functional mode, in which ``pclk`` is timed at 10 ns,
+so the power workload is the workload run with ``+load_pclk_ns=10``, which
+keeps ``pclk`` at 10 ns throughout. Its loading then takes 24.4 us instead of
+9.2 us, and the run 31 us of simulated time instead of 15 us (1.7 s in
+Verilator). The workload run prints ``FIGURE load_end_ns`` at the time when
+every stream has started, where a power window can begin. The other runs
+are made with the default only.
 
 How results are checked
 -----------------------
@@ -84,8 +102,6 @@ Runs
 The figures ``lookup_mps`` and ``latency_cycles`` are printed by the workload
 run. ``lookup_mps`` is the lowest slice's accepted descriptors per cycle over
 24 whole frames (6,144 cycles) after every stream has started, times 1,200.
-The plan's twelfth run, ``model_cases``, will hold the counterexamples of the
-Murphi models once they are written as cases.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +124,10 @@ Murphi models once they are written as cases.
        its reset value, lookup enable refused before a clear, every key
        still found and a delete that removes a key held twice. Then
        ``rst_n`` just after a swap, ``LIVE_COPY`` at 0, and lookups after a
-       clear.
+       clear. First, six 1.5 ns pulses of ``rst_n`` 0.3 ns to 5.3 ns after
+       an ``OPERAND0`` write has been passed to the ``clk`` side: each write
+       ends with slverr, and ``OPERAND0`` reads 0 afterwards, so a request
+       left high across the reset is not performed late.
      - each reset alone, R7, D3
    * - reset_bus
      - ``bus_rst_n`` with words in flight, lookups and an insert running and
@@ -167,48 +186,116 @@ Murphi models once they are written as cases.
        in flight. The result moves from the old value to the new one at the
        write's slot and is never a miss.
      - D5
+   * - model_cases
+     - The counterexamples C1 to C5 of Mahseer-GPL protocol models, section
+       "Counterexamples", on slices 0 to 3, and a lookup of both sides of
+       every range boundary that the run writes. See `Model cases`_.
+     - D1, D2, R2, range boundaries
+
+Model cases
+-----------
+
+The ``model_cases`` run brings slices 0 to 3 up with one clear. Slices 1 and
+2 are first held through ``RESET_HOLD`` and released in the two cycles of a
+slot, slice 1 on an even ``clk`` cycle and slice 2 on an odd one (C3). Each
+relocation case is built in buckets of its own from endpoint keys with the
+two buckets chosen (b = 0x20 + 16n, c = b + 1, d = b + 2 for set n), and its
+last key is then inserted with lookups of the others in every slot.
+
+=========  ==================================================================
+Case       What the run does and checks
+=========  ==================================================================
+C1         K1, K5, K2 and K3 fill b and c, and K4 is inserted. The insert
+           ends with code 0 and at least one move, every lookup finds its
+           key with its group, and ``READ`` of b, c and d shows each of K1
+           to K5 exactly once.
+C2         K4, K5, K1 and K2 fill b and c, and K3 is inserted, with the
+           checks of C1.
+C3, C5     The group of a key that is the destination of every descriptor
+           is replaced three times in slices 0 to 3. A descriptor accepted
+           before the update slot of the write returns the old group, and
+           one accepted after it the new group.
+C4         Copy A puts port 5,122 in interval 2 and copy B in interval 30
+           (at ``L1_FANOUT`` 32), and every search that takes a level from
+           the other copy gives class 0, which no copy gives this port (the
+           run checks this in its model before it starts). Four swaps run
+           while every slot looks up that port.
+=========  ==================================================================
+
+C1 and C2 run once with slice 0 serving, as the models describe them, and
+then in three more sets each with slices 1 to 3 serving, so that the reads
+of slice 0 are not paced by frames. In the run of `Run time`_ the engine's
+walk moved 1 to 4 entries (C1: 2, 4, 2 and 3 moves; C2: 1, 4, 4 and 2). A
+path of three or four moves visits b twice, as the paths of the broken models
+did.
+
+After the cases, copy A is live with its level-one boundaries at
+j x 2,048 + 1 or + 2 and the level-two boundaries of interval 2 at steps of
+128 ports. Odd intervals have a class, even ones have none, and the steps of
+interval 2 alternate between two other classes, each with its own rule. The
+run looks up the port at every boundary and the port below it, so a boundary
+written or compared wrongly, or a ``dport`` bit held, gives a wrong action.
 
 Run time
 --------
 
 Together the runs must finish within 40 s. The design simulates at about
-10,000 ``clk`` cycles a second, so the bench has about 400,000 cycles in all,
-and most of them go to the register path and to the engine. The relocation
-run spends about 185,000 cycles on its 1,740 inserts, and the power run
-44,000 cycles on its two reloads of 1,409 rows. The table gives simulated
-time, which does not change from machine to machine, and the wall time of
-one run of the whole set on a shared machine. The wall time rose to about
-40 s when the machine was fully loaded.
+10,000 to 20,000 ``clk`` cycles a second, so the bench has about 400,000
+cycles in all, and most of them go to the register path and to the engine.
+The relocation run spends about 185,000 cycles on its 1,740 inserts, and the
+power run 44,000 cycles on its two reloads of 1,409 rows. The table gives
+simulated time, which does not change from machine to machine, and the wall
+time in sign-off's bench check of the top (``signoff run
+signoff/mahseer.toml --only design,bench``) on a shared machine. The slice's
+bench check of the same bench took 29.2 s. The first eleven runs alone took
+33.4 s on a more heavily loaded machine, and about 40 s when it was fully
+loaded.
 
-==========  ==============  ===========
-Run         Simulated (us)  Wall (s)
-==========  ==============  ===========
-workload    15              1.9
-reset_clk   20              1.6
-reset_bus   6               0.5
-reset_apb   7               0.7
-relocation  178             18.5
-swap        11              1.2
-reload      10              1.6
-power       55              4.9
-power_loss  6               0.7
-apb_errors  9               0.9
-replace     8               1.1
-total       325             33.4
-==========  ==============  ===========
+===========  ==============  ===========
+Run          Simulated (us)  Wall (s)
+===========  ==============  ===========
+workload     15              1.3
+reset_clk    21              1.4
+reset_bus    6               0.4
+reset_apb    7               1.0
+relocation   184             10.5
+swap         11              1.1
+reload       10              1.0
+power        55              3.4
+power_loss   7               0.5
+apb_errors   9               0.6
+replace      8               0.9
+model_cases  30              2.3
+total        363             24.5
+===========  ==============  ===========
 
 What is not covered
 -------------------
 
-* The Murphi counterexamples (run ``model_cases``) are not in the bench yet.
-* The engine under test finds the shortest path, so the relocation case
-  offers a path that visits one bucket twice, but the engine takes the
-  one-move path instead. The bench checks the rows for either outcome.
+* The model document asks for 32 inserts of each relocation case. The run
+  makes four of each, because the inserts with slice 0 serving take about
+  3,000 cycles each, so a walk of the kind that the broken models took is
+  offered to the engine only four times.
+* C3 releases the slices before the run's clear rather than before a
+  reload. A reload after a release on either parity is run in the power
+  run.
+* Verilator has two states, so "no unknown result" in C3 is checked only as
+  a result equal to the model's.
+* The engine's walk is random, and in the relocation case it took the
+  one-move path rather than the one that visits a bucket twice. The bench
+  checks the rows for either outcome.
+* The engine's check that the free end of a path is still free cannot be
+  reached from the ports while the engine is the only writer. Its revisit
+  check against the 16th entry of a path needs a walk of 16 moves, which no
+  run builds.
+* The read return of a class write reaches only the engine, which ignores it
+  while no read is outstanding, and no command writes a class row of slice 0
+  and reads it in the slots that follow.
 * A reload with slice 0 serving is run only for its first 12 frames, since
   the whole reload takes 1,409 frames. Its completion is checked in the
   power run, with slice 0's lookups disabled.
 * The fill of the relocation run and the table loads of every run use
-  ``pclk`` at 2.5 ns, as described above.
+  ``pclk`` at 2.5 ns, as described above, unless ``+load_pclk_ns`` is given.
 * ``DEFAULT_ACTION`` is written only while lookups are disabled, because
   the specification gives no slot at which a new value takes effect.
 * A slice that serves with ``UPDATE_EN`` cleared, and a reload of a target

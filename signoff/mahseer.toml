@@ -18,6 +18,10 @@ gds = "$build/mahseer/6_final.gds"
 # scripts/bump_sources.tcl writes them (make mahseer-bumps). A slice counts
 # with its power at TT from its own sign-off, SRAMs at full rate included.
 [power]
+# The workload keeps pclk at 10 ns while it loads the tables, and power is
+# taken from the lookups that follow.
+workload = "test=workload +load_pclk_ns=10"
+from_ns = "load_end_ns"
 macro_mw = { mahseer_slice = 34.3 }
 sources.VDD = [
   ["M9", 22.600, 18.600],

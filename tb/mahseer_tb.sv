@@ -248,9 +248,17 @@ module mahseer_tb;
     return {$urandom, $urandom, $urandom, $urandom};
   endfunction
 
+  // Ports looked up in turn with the first recipe
+  bit [15:0] sweep_ports[$];
+  int        sweep_next[SLICES] = '{default: 0};
+
   function automatic descriptor_t make_descriptor(int s);
     descriptor_t desc;
-    if ($urandom_range(99) < recipe_percent && recipes.size() > 0) begin
+    if (sweep_ports.size() > 0 && recipes.size() > 0) begin
+      desc = recipes[0];
+      desc.dport = sweep_ports[sweep_next[s] % sweep_ports.size()];
+      sweep_next[s]++;
+    end else if ($urandom_range(99) < recipe_percent && recipes.size() > 0) begin
       desc = recipes[$urandom_range(recipes.size() - 1)];
     end else begin
       endpoint_key_t source;
@@ -1259,6 +1267,10 @@ module mahseer_tb;
   task automatic clk_reset_assert();
     @(posedge clk);
     #(0.2);
+    clk_reset_now();
+  endtask
+
+  task automatic clk_reset_now();
     rst_n = 1'b0;
     note("rst_n asserted");
     forgive(8'hFF);
@@ -1388,9 +1400,12 @@ module mahseer_tb;
 
   // Run pclk at 400 MHz while tables are loaded, to keep the runs inside the bench's time budget. The
   // bridge is a request and acknowledge handshake, so the clock ratio does not change its function.
+  // +load_pclk_ns=10 keeps pclk at its own rate throughout, as power needs.
+  real load_pclk_period = 2.5;
+
   task automatic fast_registers(bit on);
     command_finish();
-    pclk_period = on ? 2.5 : 10.0;
+    pclk_period = on ? load_pclk_period : 10.0;
     repeat (2)
       @(posedge pclk);
   endtask
@@ -1437,6 +1452,7 @@ module mahseer_tb;
     wait_streams(8'hFF);
     measure_start = cycle;
     measure_end = cycle + frames * FRAME_CYCLES;
+    $display("FIGURE load_end_ns %0.0f", $realtime);
     note($sformatf("measuring %0d frames from cycle %0d", frames, measure_start));
     while (cycle < measure_end + FRAME_CYCLES / 2) begin
       random_update();
@@ -1631,6 +1647,32 @@ module mahseer_tb;
                    contract_failure));
   endtask
 
+  // Pulse rst_n while a register write waits for the clk side. The bridge answers the write with an
+  // error, so the clk side must not take the request that is still high after its reset.
+  task automatic reset_under_request();
+    bit [31:0] data;
+    bit error;
+    for (int step = 0; step < 6; step++) begin
+      note($sformatf("rst_n pulse %0d.3 ns after an OPERAND0 write request", step));
+      fork
+        apb_transfer(1, REG_OPERAND, 32'hA5A5_0000 + 32'(step), data, error);
+        begin
+          @(posedge apb_enable);
+          @(posedge pclk);
+          #(0.3 + step);
+          clk_reset_now();
+          #(1.5);
+          rst_n = 1'b1;
+        end
+      join
+      if (!error)
+        fail("a write cut by rst_n completed without slverr");
+      repeat (3)
+        @(posedge pclk);
+      reg_expect(REG_OPERAND, 32'h0, "OPERAND0 after a write cut by rst_n");
+    end
+  endtask
+
   task automatic test_reset_clk();
     bit [31:0] data;
     bit [383:0] row33;
@@ -1639,6 +1681,7 @@ module mahseer_tb;
     longint gap_seen;
     segments = '{24'h00C0DE};
     bring_up();
+    reset_under_request();
     bus_feed = 1;
     fast_registers(1);
     power_up_east();
@@ -1978,11 +2021,7 @@ module mahseer_tb;
     note($sformatf("power-on of slices 4 to 7, hold released on parity %0d", parity));
     reg_write(REG_POWER, 32'h1);
     wait_power_good();
-    pclk_align_parity = parity;
-    pclk_align_request = 1;
-    while (pclk_align_request)
-      @(posedge pclk);
-    set_hold(8'h00);
+    release_hold_on(8'h00, parity);
     set_update_en(8'hFF);
     set_lookup_en(serving_before & 8'h0E);
     run_command(make_command(OP_RELOAD, operand_state, 8'hF0));
@@ -2236,6 +2275,278 @@ module mahseer_tb;
     finish_test();
   endtask
 
+  // Release held slices on the clk parity given
+  task automatic release_hold_on(bit [7:0] value, bit parity);
+    pclk_align_parity = parity;
+    pclk_align_request = 1;
+    while (pclk_align_request)
+      @(posedge pclk);
+    set_hold(value);
+  endtask
+
+  // Keys K1 to K5 of the relocation cases, a set for each case and round. K1 to K4 take buckets b and c,
+  // and K5 takes b and d. Each set has buckets of its own.
+  localparam int CASE_ROUNDS = 4;
+
+  endpoint_key_t case_keys[2 * CASE_ROUNDS][5];
+  bit [7:0]      case_buckets[2 * CASE_ROUNDS][3];
+  int            case_order[2][4] = '{'{0, 4, 1, 2}, '{3, 4, 0, 1}};
+  int            case_new[2] = '{3, 2};
+  endpoint_key_t probe_key;
+  endpoint_key_t source_key;
+  endpoint_key_t destination_key;
+
+  function automatic bit [15:0] case_group(int set, int k);
+    return 16'(16'hC100 + 16 * set + k + 1);
+  endfunction
+
+  // Fill b and c of every set
+  task automatic load_case_keys();
+    for (int set = 0; set < 2 * CASE_ROUNDS; set++) begin
+      bit [7:0] b = 8'(8'h20 + 16 * set);
+      case_buckets[set] = '{b, b + 8'h1, b + 8'h2};
+      for (int k = 0; k < 5; k++)
+        case_keys[set][k] = craft_endpoint(segments[0], {8'(8'hC1 + set), 8'(k + 1), 112'h0}, b,
+                                           k < 4 ? b + 8'h1 : b + 8'h2);
+      for (int i = 0; i < 4; i++) begin
+        int k = case_order[set % 2][i];
+        ep_command(OP_EP_INSERT, case_keys[set][k], case_group(set, k));
+        endpoint_pool.push_back(case_keys[set][k]);
+      end
+    end
+    probe_key = craft_endpoint(segments[0], 128'hC300 << 112, 8'hD1, 8'hD2);
+    source_key = craft_endpoint(segments[0], 128'hC301 << 112, 8'hE1, 8'hE2);
+    destination_key = craft_endpoint(segments[0], 128'hC302 << 112, 8'hF1, 8'hF2);
+    ep_command(OP_EP_INSERT, probe_key, 16'hC300);
+    ep_command(OP_EP_INSERT, source_key, 16'hC301);
+    ep_command(OP_EP_INSERT, destination_key, 16'hC302);
+    command_finish();
+
+    // Check the starting rows
+    for (int set = 0; set < 2 * CASE_ROUNDS; set++)
+      for (int i = 0; i < 4; i++) begin
+        int way;
+        int slot;
+        int bucket;
+        int k = case_order[set % 2][i];
+        if (!locate(ENDPOINT, case_keys[set][k], way, slot, bucket) || way != i / 2)
+          fail($sformatf("C%0d: K%0d of set %0d did not start in way %0d", set % 2 + 1, k + 1, set, i / 2));
+      end
+  endtask
+
+  // Check that the rows of a set hold each of its keys once
+  task automatic expect_held_once(int set);
+    bit [383:0] rows[3];
+    int count[5] = '{default: 0};
+    fast_registers(1);
+    read_bucket(TABLE_EP0, case_buckets[set][0], rows[0]);
+    read_bucket(TABLE_EP1, case_buckets[set][1], rows[1]);
+    read_bucket(TABLE_EP1, case_buckets[set][2], rows[2]);
+    fast_registers(0);
+    foreach (rows[r])
+      for (int s = 0; s < 2; s++)
+        for (int k = 0; k < 5; k++)
+          if (rows[r][192*s + 191] && rows[r][192*s + 39 +: 152] == case_keys[set][k])
+            count[k]++;
+    for (int k = 0; k < 5; k++)
+      if (count[k] != 1)
+        fail($sformatf("C%0d: K%0d of set %0d is held %0d times after the insert", set % 2 + 1, k + 1, set,
+                       count[k]));
+    if (!placement_known[ENDPOINT]) begin
+      learn_row(ENDPOINT, 0, case_buckets[set][0], rows[0]);
+      learn_row(ENDPOINT, 1, case_buckets[set][1], rows[1]);
+      learn_row(ENDPOINT, 1, case_buckets[set][2], rows[2]);
+      placement_known[ENDPOINT] = 1;
+      collect_model_errors();
+    end
+  endtask
+
+  // Insert the last key of a set into its two full buckets with lookups of the others
+  task automatic relocation_case(int set);
+    int k = case_new[set % 2];
+    recipes.delete();
+    for (int i = 0; i < 4; i++)
+      for (int j = 0; j < 4; j++)
+        add_recipe(case_keys[set][case_order[set % 2][i]], case_keys[set][case_order[set % 2][j]]);
+    wait_cycles(64);
+    note($sformatf("C%0d: insert of K%0d into full buckets 0x%02h and 0x%02h", set % 2 + 1, k + 1,
+                   case_buckets[set][0], case_buckets[set][1]));
+    ep_command(OP_EP_INSERT, case_keys[set][k], case_group(set, k));
+    command_finish();
+    endpoint_pool.push_back(case_keys[set][k]);
+    note($sformatf("C%0d: %s", set % 2 + 1, status_text(last_status)));
+    if (last_status.code != CODE_DONE || last_status.moves == 0)
+      fail($sformatf("C%0d: the insert of K%0d ended with code %0d after %0d moves", set % 2 + 1, k + 1,
+                     last_status.code, last_status.moves));
+    add_recipe(case_keys[set][k], case_keys[set][case_order[set % 2][0]]);
+    expect_held_once(set);
+  endtask
+
+  // Replace the group of a destination key while every slot looks it up
+  task automatic replace_case();
+    recipes.delete();
+    for (int k = 0; k < 5; k++)
+      add_recipe(case_keys[0][k], probe_key);
+    for (int i = 1; i <= 3; i++) begin
+      wait_cycles(60);
+      note($sformatf("C3 and C5: replace of the probe key's group with 0x%04h", 16'hC300 + i));
+      ep_command(OP_EP_INSERT, probe_key, 16'(16'hC300 + i));
+      command_finish();
+      if (!last_status.replaced)
+        fail($sformatf("C3 and C5: replace of the probe key: %s", status_text(last_status)));
+    end
+  endtask
+
+  // Class of a search that takes each level from the copy given
+  function automatic bit [7:0] mixed_class(bit first_copy, bit second_copy, bit class_copy, bit [15:0] port);
+    int i = 0;
+    int k = 0;
+    int interval;
+    for (int j = 1; j < fanout; j++)
+      if (level_one[first_copy][j] <= port)
+        i++;
+    for (int m = 1; m < 16; m++)
+      if (level_two[second_copy][i][16*m +: 16] <= port)
+        k++;
+    interval = 16 * i + k;
+    return classes[class_copy][interval / 4][8 * (interval % 4) +: 8];
+  endfunction
+
+  // Range copies of the swap case and the boundary sweep
+  localparam bit [7:0] CLASS_ODD = 8'h5D;
+  localparam bit [7:0] CLASS_A = 8'hA1;
+  localparam bit [7:0] CLASS_B = 8'hB2;
+  localparam bit [7:0] CLASS_TWO = 8'h2E;
+  bit [15:0] swap_port;
+
+  function automatic bit [15:0] sweep_boundary(int j);
+    return 16'(j * (65536 / fanout) + (j % 2 == 1 ? 1 : 2));
+  endfunction
+
+  // Copy A gives odd intervals a class and even ones none, so a port on either side of a level-one
+  // boundary has a class of its own. Level two is used in interval 2 alone, with another class on its
+  // odd steps. Copy B sends swap_port to an interval that copy A does not use.
+  task automatic load_case_copies();
+    int width = 65536 / fanout;
+    bit [255:0] row;
+    bit [7:0] whole[2];
+    swap_port = 16'(sweep_boundary(2) + width / 2);
+
+    // Load copy B
+    range_command(OP_L1_WRITE, fanout - 1, word_operand(32'hFFFF));
+    row = '0;
+    for (int m = 1; m < 16; m++)
+      row[16*m +: 16] = m <= 5 ? swap_port : swap_port + 1;
+    range_command(OP_L2_WRITE, fanout - 2, row);
+    range_command(OP_CLASS_WRITE, 4 * (fanout - 2) + 1, word_operand({16'h0, CLASS_B, 8'h0}));
+    run_command(make_command(OP_SWAP, operand_state));
+
+    // Load copy A
+    for (int j = 1; j < fanout; j++)
+      range_command(OP_L1_WRITE, j, word_operand(32'(sweep_boundary(j))));
+    for (int i = 1; i < fanout; i += 2)
+      range_command(OP_CLASS_WRITE, 4 * i + 3, word_operand({CLASS_ODD, 24'h0}));
+    row = '0;
+    for (int m = 1; m < 16; m++)
+      row[16*m +: 16] = 16'(sweep_boundary(2) + m * (width / 16));
+    range_command(OP_L2_WRITE, 2, row);
+    for (int r = 8; r < 12; r++)
+      range_command(OP_CLASS_WRITE, r, word_operand({CLASS_TWO, 8'h0, CLASS_TWO, r == 10 ? CLASS_A : 8'h0}));
+    run_command(make_command(OP_SWAP, operand_state));
+
+    // Check that a mixed search gives neither copy's class
+    whole[0] = mixed_class(0, 0, 0, swap_port);
+    whole[1] = mixed_class(1, 1, 1, swap_port);
+    if (whole[0] != CLASS_A || whole[1] != CLASS_B)
+      fail($sformatf("C4: port %0d has classes 0x%02h and 0x%02h in the two copies", swap_port, whole[0],
+                     whole[1]));
+    for (int mix = 1; mix < 7; mix++) begin
+      bit [7:0] mixed = mixed_class(mix[2], mix[1], mix[0], swap_port);
+      if (mixed == whole[0] || mixed == whole[1])
+        fail($sformatf("C4: the search with copies %0d, %0d and %0d gives class 0x%02h of a whole copy",
+                       mix[2], mix[1], mix[0], mixed));
+    end
+
+    // Add a rule for each class
+    ct_command(OP_CT_INSERT, contract_key(16'hC301, 16'hC302, 8'd6, CLASS_ODD), 15'h0D0D);
+    ct_command(OP_CT_INSERT, contract_key(16'hC301, 16'hC302, 8'd6, CLASS_A), 15'h0A0A);
+    ct_command(OP_CT_INSERT, contract_key(16'hC301, 16'hC302, 8'd6, CLASS_B), 15'h0B0B);
+    ct_command(OP_CT_INSERT, contract_key(16'hC301, 16'hC302, 8'd6, CLASS_TWO), 15'h0E0E);
+    command_finish();
+  endtask
+
+  // Swap the copies while every slot looks up swap_port
+  task automatic swap_case();
+    recipes.delete();
+    add_recipe(source_key, destination_key);
+    recipes[0].dport = swap_port;
+    for (int i = 0; i < 4; i++) begin
+      wait_cycles(100);
+      note($sformatf("C4: swap %0d with port %0d in every slot", i + 1, swap_port));
+      command_issue(make_command(OP_SWAP, operand_state));
+      command_finish();
+    end
+  endtask
+
+  // Look up both sides of every level-one boundary of copy A and of every level-two boundary of its
+  // interval 2
+  task automatic boundary_sweep();
+    int width = 65536 / fanout;
+    if (live != 0)
+      fail("copy A is not live for the boundary sweep");
+    recipes.delete();
+    add_recipe(source_key, destination_key);
+    for (int j = 1; j < fanout; j++) begin
+      sweep_ports.push_back(sweep_boundary(j) - 1);
+      sweep_ports.push_back(sweep_boundary(j));
+    end
+    for (int m = 1; m < 16; m++) begin
+      sweep_ports.push_back(16'(sweep_boundary(2) + m * (width / 16) - 1));
+      sweep_ports.push_back(16'(sweep_boundary(2) + m * (width / 16)));
+    end
+    note($sformatf("ports on both sides of %0d level-one and 15 level-two boundaries", fanout - 1));
+    wait_cycles(2 * sweep_ports.size() + 2 * LATENCY_LIMIT);
+    sweep_ports.delete();
+  endtask
+
+  task automatic test_model_cases();
+    segments = '{24'h00C45E};
+    bring_up();
+    set_default_action(15'h0C0C);
+
+    // Release slices 1 and 2 in the two cycles of a slot
+    set_hold(8'h06);
+    release_hold_on(8'h04, 0);
+    release_hold_on(8'h00, 1);
+    note("slices 1 and 2 released from their hold on clk parities 0 and 1");
+
+    fast_registers(1);
+    clear_tables();
+    load_case_keys();
+    load_case_copies();
+    fast_registers(0);
+    recipe_percent = 100;
+    recipes.delete();
+    add_recipe(source_key, destination_key);
+    feed_slices(8'h0F);
+    set_lookup_en(8'h0F);
+    wait_streams(8'h0F);
+
+    // Run the first round with slice 0 serving
+    relocation_case(0);
+    relocation_case(1);
+    replace_case();
+    swap_case();
+    boundary_sweep();
+
+    // Run more rounds of C1 and C2 without slice 0, whose reads are then not paced
+    set_lookup_en(8'h0E);
+    wait_streams(8'h0E);
+    for (int set = 2; set < 2 * CASE_ROUNDS; set++)
+      relocation_case(set);
+    finish_test();
+  endtask
+
   // Run selection and watchdog
   initial begin
     real period;
@@ -2244,16 +2555,21 @@ module mahseer_tb;
       clk_low = period - clk_high;
     end
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("load_pclk_ns=%f", load_pclk_period));
     case (test_name)
       "relocation":
         watchdog_ns = 300000.0;
       "power":
         watchdog_ns = 110000.0;
+      "model_cases":
+        watchdog_ns = 60000.0;
       "workload", "reset_clk", "swap", "reload":
         watchdog_ns = 40000.0;
       default:
         ;
     endcase
+    if (load_pclk_period > 2.5)
+      watchdog_ns *= load_pclk_period / 2.5;
     case (test_name)
       "workload":
         test_workload();
@@ -2277,6 +2593,8 @@ module mahseer_tb;
         test_apb_errors();
       "replace":
         test_replace();
+      "model_cases":
+        test_model_cases();
       default:
         fail($sformatf("unknown test %s", test_name));
     endcase
