@@ -2,6 +2,7 @@
 """GDS of a routed block"""
 
 import argparse
+import os
 import re
 import sys
 
@@ -21,12 +22,14 @@ def main():
     arguments = parser.parse_args()
 
     # Read the routed design
-    # The LEF files are named here, because the technology's own paths are
-    # relative and would be looked up beside the DEF.
+    # The LEF files are named here with absolute paths, because the reader
+    # looks up a relative path beside the DEF. A master that it cannot find
+    # becomes an empty cell with only a warning, and a mirrored block of no
+    # size is then placed on the wrong side of its origin.
     technology = db.Technology()
     technology.load(arguments.tech)
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = arguments.lef
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in arguments.lef]
     options.lefdef_config.read_lef_with_def = False
     layout = db.Layout()
     layout.read(arguments.def_file, options)
@@ -54,28 +57,62 @@ def main():
     # A block's GDS holds its own via cells, whose names can match those
     # of the top while their shapes differ, so only the cells that the LEF
     # files name are shared, and the rest come in under names of their own.
+    # Copying shapes by a cell mapping creates no instances, so each cell's
+    # instances are placed again afterwards, pointing at the mapped cells.
+    block_names = set()
     for path in arguments.block:
         block = db.Layout()
         block.read(path)
         source = block.top_cell()
+        block_names.add(source.name)
         target = layout.cell(source.name)
         if target is None or target.cell_index() not in top.called_cells():
             sys.exit(f"merge_gds: {source.name} of {path} is not placed in {top.name}")
         target.clear()
         mapping = db.CellMapping()
         mapping.for_single_cell(layout, target.cell_index(), block, source.cell_index())
-        created = 0
+        targets = {source.cell_index(): target.cell_index()}
+        shared_cells = set()
         for index in source.called_cells():
             name = block.cell(index).name
             shared = layout.cell(name)
             if name in masters and shared is not None:
-                mapping.map(index, shared.cell_index())
+                mapping.map(index, db.CellMapping.DropCell)
+                targets[index] = shared.cell_index()
+                shared_cells.add(index)
             else:
                 own = layout.create_cell(layout.unique_cell_name(name))
                 mapping.map(index, own.cell_index())
-                created += 1
+                targets[index] = own.cell_index()
         target.copy_tree_shapes(source, mapping)
-        print(f"merge_gds: read {path} into {source.name}, {created} cells of its own")
+
+        placed = 0
+        expected = 0
+        for index, copy in targets.items():
+            if index in shared_cells:
+                continue
+            for inst in block.cell(index).each_inst():
+                array = inst.cell_inst.dup()
+                array.cell_index = targets[array.cell_index]
+                layout.cell(copy).insert(array)
+                placed += 1
+            expected += block.cell(index).child_instances()
+        copied = sum(layout.cell(targets[index]).child_instances()
+                     for index in targets if index not in shared_cells)
+        if copied != expected or placed != expected:
+            sys.exit(f"merge_gds: {source.name} has {copied} instances, its GDS {expected}")
+        print(f"merge_gds: read {path} into {source.name}, "
+              f"{len(targets) - len(shared_cells) - 1} cells of its own, {placed} instances")
+
+    # Stop on overlapping blocks
+    boxes = [(inst.cell.name, inst.bbox()) for inst in top.each_inst() if inst.cell.name in block_names]
+    for first in range(len(boxes)):
+        for second in range(first + 1, len(boxes)):
+            common = boxes[first][1] & boxes[second][1]
+            if not common.empty() and common.area() > 0:
+                sys.exit(f"merge_gds: two placed {boxes[first][0]} overlap at {common}")
+    if boxes:
+        print(f"merge_gds: {len(boxes)} placed blocks, none overlapping")
 
     # Keep only what the design places
     for cell in list(layout.each_cell()):
