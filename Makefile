@@ -63,7 +63,7 @@ SLICE_PARAMETERS := $(if $(L1_FANOUT),L1_FANOUT=$(L1_FANOUT))
 
 
 .PHONY: function-check function-slice function-mahseer mahseer-early unit-engine
-.PHONY: all check model check-scripts check-flow slice slice-ci slice-synth slice-floorplan slice-pdn slice-place \
+.PHONY: all check signoff model check-scripts check-flow slice slice-ci slice-synth slice-floorplan slice-pdn slice-place \
   slice-check slice-check-placed slice-equivalence slice-early slice-size slice-abstract slice-picture \
   slice-cts slice-route-global slice-route-detail slice-final slice-gds slice-handoff \
   slice-routed-picture slice-power-libs slice-route slice-signoff \
@@ -76,6 +76,12 @@ all: slice
 
 # What CI runs
 check: function-check unit-engine slice-ci mahseer-early
+
+# Every level from the RTL to GDS, its whole sign-off run and the
+# project's own checks of the routed design. Run it with -k, so that each
+# check reports even when an earlier one fails.
+signoff: slice-signoff mahseer-signoff slice-scan-shift mahseer-scan-shift check-scan-shift-bad \
+  flat-timing check-flat-timing-bad check-routed check-routed-bad
 
 # Sign-off's function checks at both levels, each in a folder of its own
 FUNCTION_CHECKS ?= lock,design,bench,mutants
