@@ -75,13 +75,14 @@ SLICE_PARAMETERS := $(if $(L1_FANOUT),L1_FANOUT=$(L1_FANOUT))
 all: slice
 
 # What CI runs
-check: function-check unit-engine slice-ci mahseer-early
+check: function-check unit-engine fourstate slice-ci mahseer-early
 
 # Every level from the RTL to GDS, its whole sign-off run and the
 # project's own checks of the routed design. Run it with -k, so that each
 # check reports even when an earlier one fails.
 signoff: slice-signoff mahseer-signoff slice-scan-shift mahseer-scan-shift check-scan-shift-bad \
-  flat-timing check-flat-timing-bad check-routed check-routed-bad
+  flat-timing check-flat-timing-bad check-routed check-routed-bad fourstate \
+  fourstate-reset-netlist fourstate-power-off-netlist fourstate-reset-final fourstate-power-off-final
 
 # Sign-off's function checks at both levels, each in a folder of its own
 FUNCTION_CHECKS ?= lock,design,bench,mutants

@@ -533,6 +533,11 @@ bits 7:4 are set, and ``LOOKUP_EN``, ``UPDATE_EN`` and ``TABLES_VALID`` bits
 7:4 are cleared. These bits stay as set until software writes them, after
 the power-on sequence above. Slices 0 to 3 are not affected.
 
+The forced clamps close four ``clk`` cycles after ``pwr_sw_good`` falls, so
+the regulator must hold VDD_SW for at least 20 ns after it lowers
+``pwr_sw_good``. If VDD_SW collapses sooner, an east port can show an
+unknown ready or valid for up to four cycles.
+
 APB timing
 ----------
 
