@@ -85,7 +85,7 @@ signoff: slice-signoff mahseer-signoff slice-scan-shift mahseer-scan-shift check
   fourstate-reset-netlist fourstate-power-off-netlist fourstate-reset-final fourstate-power-off-final
 
 # Sign-off's function checks at both levels, each in a folder of its own
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function-check: function-slice function-mahseer
 
 function-slice:

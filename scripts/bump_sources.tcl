@@ -16,10 +16,10 @@ read_def $def_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Spread points along the strap under each pad
-# Each bump pin is the piece of its net's top strap under the pad, and a
-# pad feeds that piece along its length, so five points stand evenly on
-# its centre line.
+# Spread points along the straps under each pad
+# Each bump pin holds the pieces of its net's top straps under the pad,
+# and a pad feeds each piece along its length, so five points stand
+# evenly on each centre line.
 set per_bump 5
 set points [dict create]
 set bumps [dict create]
@@ -38,9 +38,9 @@ foreach bterm [$block getBTerms] {
         set y [expr {[$box yMin] / double($dbu) + ($i + 0.5) * $length / $per_bump}]
         dict lappend points $net [format {["%s", %.3f, %.3f]} $layer $x $y]
       }
-      dict incr bumps $net
     }
   }
+  dict incr bumps $net
 }
 if {[dict size $points] == 0} {
   puts "bump_sources: no bump pins in $def_file"

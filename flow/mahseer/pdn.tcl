@@ -25,7 +25,7 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
 
-# Find the columns and channels
+# Find the columns
 set west {}
 set east {}
 foreach inst [block_macros] {
@@ -39,14 +39,6 @@ set east_edge [$core xMax]
 foreach inst $east {
   set east_edge [expr {min($east_edge, [[$inst getBBox] xMin])}]
 }
-set bottoms {}
-set tops {}
-foreach inst $west {
-  lappend bottoms [[$inst getBBox] yMin]
-  lappend tops [[$inst getBBox] yMax]
-}
-set bottoms [concat [lsort -integer $bottoms] [$core yMax]]
-set tops [concat [$core yMin] [lsort -integer $tops]]
 flow_step [format "%d slices on VDD, %d on VDD_SW east of %.2f um" \
   [llength $west] [llength $east] [um $east_edge]]
 
@@ -64,35 +56,21 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.0 \
   -nets {VDD VSS}
 
-# Lay channel straps
-# A pair of M8 straps runs along every channel between slice rows and
-# along the south and north margins, across both columns, centred between
-# the slices' halos. They carry VDD to the always-on rows of the east
-# column, where the mesh above is VDD_SW, and join VSS of both columns in
-# metal.
-set pair [expr {2 * $channel_strap + $channel_spacing}]
-foreach low $tops high $bottoms {
-  set centre [expr {([um $low] + [um $high]) / 2}]
-  if {$low == [$core yMin]} {
-    set centre [expr {$centre - $macro_halo / 2}]
-  } elseif {$high == [$core yMax]} {
-    set centre [expr {$centre + $macro_halo / 2}]
-  }
-  add_pdn_stripe -grid core -layer M8 -width $channel_strap -spacing $channel_spacing \
-    -pitch [expr {2 * $pair}] \
-    -offset [expr {$centre - [um [$core yMin]] - $pair / 2 + $channel_strap / 2}] \
-    -number_of_straps 1 -nets {VDD VSS}
-}
-
 # Lay the mesh
-# Each pair of M8 and M9 straps either runs under a row or column of bumps,
-# one strap each side of the bump's centre, or midway between two. M9 is
-# VDD over the west column and the spine and VDD_SW over the east column.
-set mesh_pitch [expr {$bump_pitch / 2}]
-set mesh_offset [expr {$bump_pitch / 2 - $mesh_strap / 2 - $mesh_spacing / 2 - [um [$core xMin]]}]
-set west_pairs [expr {int(floor(([um $east_edge] - $bump_pitch / 2) / $mesh_pitch)) + 1}]
+# M9 carries pairs of the widest straps that the kit allows, 2 um, on a
+# 6.25 um pitch, so that each rail covers about a third of it and every
+# eighth pair is centred on a column of bumps. M9 is VDD over the west
+# column and the spine and VDD_SW over the east column. M8 carries VDD,
+# VSS and VDD_SW in turn across the whole die, so that VDD also reaches
+# the always-on rows of the east column over the east slices. With one
+# 1 um M8 strap a channel for that, VDD dropped 3.4% at the east edge.
+set mesh_offset [expr {fmod($bump_pitch / 2 - $mesh_strap / 2 - $mesh_spacing / 2 - [um [$core xMin]], \
+  $mesh_pitch)}]
+set first_pair [expr {[um [$core xMin]] + $mesh_offset + $mesh_strap / 2 + $mesh_spacing / 2}]
+set west_pairs [expr {int(floor(([um $east_edge] - $first_pair) / $mesh_pitch)) + 1}]
+set triple_pitch [expr {1.5 * $mesh_pitch}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_strap -spacing $mesh_spacing \
-  -pitch $mesh_pitch -offset $mesh_offset -nets {VDD VSS}
+  -pitch $triple_pitch -offset [expr {fmod($mesh_offset, $triple_pitch)}] -nets {VDD VSS VDD_SW}
 add_pdn_stripe -grid core -layer M9 -width $mesh_strap -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset $mesh_offset -number_of_straps $west_pairs -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width $mesh_strap -spacing $mesh_spacing \
@@ -114,27 +92,52 @@ define_pdn_grid -name always_on_slices -voltage_domains CORE -macro \
 add_pdn_connect -grid always_on_slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Cover the east slices
-# Over each east slice the M7 and M8 straps are VDD_SW and VSS, from the
-# slice's own pins, and reach the east M9 straps.
+# Over each east slice the M7 straps are VDD_SW and VSS, from the slice's
+# own pins, and reach the mesh's M8 VDD_SW straps.
 define_pdn_grid -name switched_slices -voltage_domains CORE -macro \
   -instances [lmap inst $east {$inst getName}] -orient $macro_orientations \
   -halo [lrepeat 4 $macro_halo] -grid_over_boundary
 add_pdn_stripe -grid switched_slices -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid switched_slices -layer M8 -width $mesh_strap -spacing $mesh_spacing \
-  -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid switched_slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid switched_slices -layers {M7 M8}
-add_pdn_connect -grid switched_slices -layers {M8 M9} -cut_pitch 0.114
 
 # Keep the straps whole
 # Trimmed at their last via, the east M9 straps would stop short of the
 # bump rows nearest the die edges.
 pdngen -skip_trim
 
+# Trim VDD_SW to the east column
+# The M8 VDD_SW straps cross the whole die with the mesh, and west of the
+# east column they would join nothing.
+set trimmed 0
+set m8 [[ord::get_db_tech] findLayer M8]
+foreach swire [[$block findNet VDD_SW] getSWires] {
+  foreach wire [$swire getWires] {
+    if {[$wire getTechLayer] ne $m8 || [$wire isVia] || [$wire xMax] <= $east_edge} {
+      continue
+    }
+    if {[$wire xMin] < $east_edge - round($macro_halo * $dbu)} {
+      odb::dbSBox_create $swire $m8 [expr {$east_edge - round($macro_halo * $dbu)}] [$wire yMin] \
+        [$wire xMax] [$wire yMax] STRIPE
+      odb::dbSBox_destroy $wire
+      incr trimmed
+    }
+  }
+}
+foreach swire [[$block findNet VDD_SW] getSWires] {
+  foreach wire [$swire getWires] {
+    if {[$wire getTechLayer] eq $m8 && ![$wire isVia] && [$wire xMax] <= $east_edge} {
+      odb::dbSBox_destroy $wire
+      incr trimmed
+    }
+  }
+}
+flow_step "$trimmed M8 VDD_SW straps trimmed to the east column"
+
 # Place the bumps
 # Bumps stand on a 50 um grid, supply and ground alternating, VDD over the
 # west column and the spine and VDD_SW over the east column. Each is a pin
-# of its net on that net's M9 strap under the pad, so that the pad feeds
+# of its net on that net's M9 straps under the pad, so that the pad feeds
 # the mesh as points.
 set half [expr {round($bump_size / 2 * $dbu)}]
 set pitch [expr {round($bump_pitch * $dbu)}]
@@ -161,8 +164,7 @@ for {set y [expr {$pitch / 2}]} {$y + $half <= [$core yMax]} {incr y $pitch} {
     foreach strap $straps($net) {
       lassign $strap x1 y1 x2 y2
       if {$x1 >= $x - $half && $x2 <= $x + $half && $y1 <= $y - $half && $y2 >= $y + $half} {
-        set under [list $x1 [expr {$y - $half}] $x2 [expr {$y + $half}]]
-        break
+        lappend under [list $x1 [expr {$y - $half}] $x2 [expr {$y + $half}]]
       }
     }
     if {$under eq ""} {
@@ -175,7 +177,9 @@ for {set y [expr {$pitch / 2}]} {$y + $half <= [$core yMax]} {incr y $pitch} {
     $bterm setSigType [$db_net getSigType]
     $bterm setIoType INOUT
     set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $layer {*}$under
+    foreach box $under {
+      odb::dbBox_create $bpin $layer {*}$box
+    }
     $bpin setPlacementStatus FIRM
     incr bumps($net)
   }

@@ -28,10 +28,9 @@ set switched_units {u_clamp4 u_clamp5 u_clamp6 u_clamp7}
 set supply_pin_layer M9
 set bump_pitch 50.0
 set bump_size 16.0
-set mesh_strap 1.6
-set mesh_spacing 3.2
-set channel_strap 1.0
-set channel_spacing 1.0
+set mesh_strap 2.0
+set mesh_spacing 1.125
+set mesh_pitch 6.25
 
 # scan
 set scan_chains {32 33 34 35 36 37 38}
