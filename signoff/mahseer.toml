@@ -1374,6 +1374,7 @@ name = "mahseer_slice"
 lef = "$build/slice/handoff/mahseer_slice.lef"
 gds = "$build/slice/handoff/mahseer_slice.gds"
 lib = { slow = "$build/slice/handoff/mahseer_slice_ss.lib", typical = "$build/slice/handoff/mahseer_slice_tt.lib", fast = "$build/slice/handoff/mahseer_slice_ff.lib" }
+report = "$build/signoff/slice.full/report.json"
 
 [[macro]]
 name = "fakeram_256x128"
