@@ -432,10 +432,10 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(HANDOFF)/mahseer_slice.gds flow/merge_g
 	  $(TOP)/6_final.def $@ 2>&1 | tee $(TOP)/logs/6_final_gds.log
 
 # Views of the routed top for hand-off: GDS, LEF, Liberty and SPEF at SS,
-# TT and FF, netlist and SDC
+# TT and FF, netlist, SDC and the UPF
 TOP_HANDOFF := $(TOP)/handoff
 mahseer-handoff: $(TOP_HANDOFF)/mahseer.gds $(TOP_HANDOFF)/mahseer.v $(TOP_HANDOFF)/mahseer.sdc \
-  $(TOP_HANDOFF)/mahseer.lef
+  $(TOP_HANDOFF)/mahseer.lef $(TOP_HANDOFF)/mahseer.upf
 
 $(TOP)/7_views.sum: $(TOP)/6_final.odb $(TOP_SDC_INPUTS) flow/common.tcl flow/mahseer/views.tcl FORCE
 	$(call stamp)
@@ -456,6 +456,9 @@ $(TOP_HANDOFF)/mahseer.v: $(TOP)/6_final.odb
 $(TOP_HANDOFF)/mahseer.sdc: $(TOP)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(TOP)/6_final.sdc $@
+$(TOP_HANDOFF)/mahseer.upf: constraints/mahseer.upf
+	@mkdir -p $(@D)
+	cp $< $@
 
 mahseer-routed-picture: $(TOP)/mahseer_routed.png
 $(TOP)/mahseer_routed.png: $(TOP)/6_final.odb flow/picture.tcl
