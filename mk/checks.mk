@@ -1,7 +1,7 @@
 # Clamp, SLVT, utilization and drop map checks
 
 .PHONY: mahseer-clamp-check check-clamp-bad slice-slvt mahseer-slvt check-slvt-bad \
-  slice-utilization check-utilization-bad slice-ir-maps mahseer-ir-maps check-ir-maps-bad \
+  slice-utilization check-utilization-bad check-columns-bad slice-ir-maps mahseer-ir-maps check-ir-maps-bad \
   check-routed check-routed-bad
 
 # These read the routed views and the whole sign-off runs as they stand, so
@@ -13,7 +13,7 @@ TOP_SIGNOFF ?= $(BUILD)/signoff/mahseer.full
 supply_nets = $(shell sed -n 's/^set supply_nets {\(.*\)}$$/\1/p' flow/$(1)/settings.tcl)
 
 check-routed: mahseer-clamp-check slice-slvt mahseer-slvt slice-utilization slice-ir-maps mahseer-ir-maps
-check-routed-bad: check-clamp-bad check-slvt-bad check-utilization-bad check-ir-maps-bad
+check-routed-bad: check-clamp-bad check-slvt-bad check-utilization-bad check-ir-maps-bad check-columns-bad
 
 # Clamps of the switched slices
 CLAMP_CHECK = UPF=constraints/mahseer.upf SLICE_LEF=$(SLICE_LEF) $(CHECK_RUN) scripts/check_clamps.tcl
@@ -66,6 +66,25 @@ check-utilization-bad:
 	  echo "check-utilization-bad: the utilization check passed a core of half the height"; exit 1; fi
 	@grep "FAIL utilization" $(CHECK_CASES)/slice_rows.log
 	@echo "check-utilization-bad: 1 passed, 0 failed"
+
+# Slice columns of the placed top on their bad inputs: an east slice not
+# mirrored, and a channel widened to 13.9 um
+COLUMNS_CHECK = CHECKS="column_orientation channels" SETTINGS=flow/mahseer/settings.tcl \
+  EXTRA_LEFS=$(SLICE_LEF) $(CHECK_RUN) scripts/check_layout.tcl
+
+check-columns-bad:
+	@mkdir -p $(CHECK_CASES)
+	tclsh tests/cases/bad_from_good.tcl turned_slice $(TOP)/3_3_place_detail.def $(CHECK_CASES)/turned_slice.def
+	@echo "check-columns-bad: columns of $(CHECK_CASES)/turned_slice.def, which must fail"
+	@if DEF_FILE=$(CHECK_CASES)/turned_slice.def $(COLUMNS_CHECK) > $(CHECK_CASES)/turned_slice.log 2>&1; then \
+	  echo "check-columns-bad: the column check passed an unmirrored east slice"; exit 1; fi
+	@grep "FAIL column_orientation: u_slice5 R0" $(CHECK_CASES)/turned_slice.log
+	tclsh tests/cases/bad_from_good.tcl wide_channel $(TOP)/3_3_place_detail.def $(CHECK_CASES)/wide_channel.def
+	@echo "check-columns-bad: columns of $(CHECK_CASES)/wide_channel.def, which must fail"
+	@if DEF_FILE=$(CHECK_CASES)/wide_channel.def $(COLUMNS_CHECK) > $(CHECK_CASES)/wide_channel.log 2>&1; then \
+	  echo "check-columns-bad: the column check passed a 13.9 um channel"; exit 1; fi
+	@grep "FAIL channels" $(CHECK_CASES)/wide_channel.log
+	@echo "check-columns-bad: 2 passed, 0 failed"
 
 # Maps of the static drop on each rail
 slice-ir-maps:

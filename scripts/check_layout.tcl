@@ -101,6 +101,41 @@ foreach macro $macros {
 result macro_orientation [expr {[llength $turned] == 0}] \
   [expr {[llength $turned] ? [join $turned {, }] : "all in $macro_orientations"}]
 
+# Slice columns and channels
+# At the top, the east column holds the switched slices, mirrored, and no
+# channel between slices or to the die's edge is wider than 12 um.
+if {[info exists switched_slices]} {
+  set wrong {}
+  set columns [dict create west {} east {}]
+  foreach macro $macros {
+    set switched [expr {[lsearch -exact $switched_slices [$macro getName]] >= 0}]
+    if {[$macro getOrient] ne [expr {$switched ? "MY" : "R0"}]} {
+      lappend wrong "[$macro getName] [$macro getOrient]"
+    }
+    dict lappend columns [expr {$switched ? "east" : "west"}] [box_of [$macro getBBox]]
+  }
+  result column_orientation [expr {[llength $wrong] == 0}] \
+    [expr {[llength $wrong] ? [join $wrong {, }] : "west column R0, east column MY"}]
+
+  set channel_limit 12.0
+  set widest 0.0
+  dict for {column boxes} $columns {
+    set boxes [lsort -integer -index 1 $boxes]
+    set gaps [list [expr {[lindex $boxes 0 1] - [$die yMin]}] [expr {[$die yMax] - [lindex $boxes end 3]}]]
+    for {set i 1} {$i < [llength $boxes]} {incr i} {
+      lappend gaps [expr {[lindex $boxes $i 1] - [lindex $boxes [expr {$i - 1}] 3]}]
+    }
+    foreach box $boxes {
+      lappend gaps [expr {$column eq "west" ? [lindex $box 0] - [$die xMin] : [$die xMax] - [lindex $box 2]}]
+    }
+    foreach gap $gaps {
+      set widest [expr {max($widest, [um $gap])}]
+    }
+  }
+  result channels [expr {$widest <= $channel_limit}] \
+    [format "widest channel %.2f um, at most %.1f" $widest $channel_limit]
+}
+
 # Pin edges face logic
 # The pins of a fakeram are on its left edge, so R0 faces west and MY
 # faces east. The band in front of the pins must be inside the core and

@@ -5,7 +5,7 @@
 # reject.
 lassign $argv kind input output
 if {$output eq ""} {
-  puts "usage: tclsh bad_from_good.tcl clamp_bypass|clamp_enable|slvt|rows|ir_missing|ir_garbled INPUT OUTPUT"
+  puts "usage: tclsh bad_from_good.tcl clamp_bypass|clamp_enable|slvt|rows|turned_slice|wide_channel|ir_missing|ir_garbled INPUT OUTPUT"
   exit 2
 }
 
@@ -78,6 +78,17 @@ switch -- $kind {
         lappend kept $line
       }
       set text [join $kept \n]
+    }
+  }
+  turned_slice {
+    # Place east slice u_slice5 unmirrored
+    set changes [regsub {(- u_slice5 mahseer_slice \+ FIXED \( -?\d+ -?\d+ \)) FN ;} $text {\1 N ;} text]
+  }
+  wide_channel {
+    # Lower u_slice0 by 5 um, which widens the channel above it
+    if {[regexp {(- u_slice0 mahseer_slice \+ FIXED \( )(-?\d+) (-?\d+)( \) \S+ ;)} $text whole head x y tail]} {
+      set text [string map [list $whole "$head$x [expr {$y - 5000}]$tail"] $text]
+      set changes 1
     }
   }
   default {
