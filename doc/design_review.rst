@@ -45,9 +45,9 @@ Findings
      - Every row write is built from the row's current contents, read fresh
        from slice 0.
      - the engine's unit bench ``tests/unit/engine_tb.sv`` (7 of 16
-       inserts wrote one bucket twice, no key lost) and the relocation model
-       of ``make model``; bench run test=relocation offers the case, but the
-       engine's search placed the key by a shorter path there
+       inserts wrote one bucket twice, no key lost), the relocation model
+       of ``make model``, and bench run test=model_cases, whose three- and
+       four-move paths come back to a bucket
    * - R3
      - high
      - A reload writes only woken slices, whose lookups are off, so the
@@ -86,8 +86,10 @@ Findings
        clamps open onto unknown values.
      - In ``test_mode`` the east clamp enables follow the ``pwr_sw_good``
        pin.
-     - the scan shift simulation and the clamp netlist check (both
-       planned), and the sdc check in shift mode
+     - the scan shift simulation (``make mahseer-scan-shift``, which also
+       shows the east chains failing without ``test_mode``), the clamp
+       netlist check (``make mahseer-clamp-check``) and the sdc check in
+       shift mode
    * - R7
      - high
      - ``rst_n`` alone resets the live-copy bit and can fall between the copy
@@ -109,8 +111,9 @@ Findings
      - The top's tree is balanced to the slices' registers, each slice pin
        taking the clock early by the slice's insertion delay, which is a
        slice budget of about 200 ps at SS.
-     - the slack and clocks checks of the top in every mode, and the flat
-       timing script at SS and FF (planned)
+     - the slack and clocks checks of the top in every mode, and flat
+       timing at SS and FF (``make flat-timing``), which puts the slices'
+       registers 5.9 to 30.4 ps ahead of the top's at SS
    * - R9
      - medium
      - The fakeram Liberty charges 1.345 pJ on each clock edge, and sign-off
@@ -128,6 +131,9 @@ Findings
        and the M8 and M9 mesh is sized from a top IR run before the outline
        is frozen.
      - the ir check at both levels, with the map of each rail
+       (``make slice-ir-maps mahseer-ir-maps``). The first top run read
+       3.7% to 5.5%, and the mesh was rebuilt from it (runs record
+       2026-12-20-top-signoff)
    * - R11
      - low
      - The plan gave one setup uncertainty of 25 ps, which is 3% of ``clk``
@@ -143,8 +149,8 @@ Findings
        descriptor, and both use the single-port macro in the same cycle.
      - The slot phase is generated once at the top and sent with the
        broadcast's latency. Slices take it only from ``upd_slot``.
-     - bench run test=power, with the release on both slot parities, and
-       the pipeline model of ``make model``
+     - bench runs test=power and test=model_cases, with the release on both
+       slot parities, and the pipeline model of ``make model``
    * - D2
      - high
      - A relocation path that comes back to a slot already on it is
@@ -155,8 +161,8 @@ Findings
        bucket on the path stays allowed.
      - the relocation model run with the rule off and on, and the engine's
        unit bench ``tests/unit/engine_tb.sv`` (16 inserts whose walks came
-       back to a bucket, no slot taken twice); bench run test=relocation
-       checks every key after the inserts
+       back to a bucket, no slot taken twice); bench runs test=relocation
+       and test=model_cases check every key after the inserts
    * - D3
      - high
      - The rule of R7 (lookups only after a clear) refuses a slice that was

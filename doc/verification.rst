@@ -269,6 +269,34 @@ model_cases  30              2.3
 total        363             24.5
 ===========  ==============  ===========
 
+Checks beyond the bench
+-----------------------
+
+These checks run outside the bench, on the RTL or on the routed netlists.
+Each fails on a bad input that its make target builds at run time.
+
+==============================  ========================================================
+Check                           What it shows
+==============================  ========================================================
+``make fourstate-reset``        With every register unknown at the start, no control
+                                output of the top is unknown after the three resets.
+                                ``-netlist`` and ``-final`` run it on the netlists.
+``make fourstate-power-off``    With VDD_SW off and the east slices' outputs and state
+                                unknown, every output and always-on register equals
+                                that of a twin whose east slices keep power, and
+                                slices 0 to 3 serve at full rate.
+``make slice-scan-shift``,      A pattern shifts bit for bit through every chain of
+``make mahseer-scan-shift``     the final netlists, and with ``pwr_sw_good`` at 0 the
+                                east chains read their clamp value.
+``make flat-timing``            The top with each slice's netlist and parasitics meets
+                                setup, hold and recovery in func, sw_off and shift at
+                                SS and FF.
+``make check-routed``           Every output of slices 4 to 7 is clamped in always-on
+                                logic, the SLVT share is at most 25%, the slice's
+                                utilization is near 53%, and each rail's drop is
+                                drawn.
+==============================  ========================================================
+
 What is not covered
 -------------------
 

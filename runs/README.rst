@@ -80,6 +80,27 @@ means that the run did not reach the stage that gives the figure.
      - 28,666 cells, 79.8%
      - 2e5b66d
 
+   * - 2026-12-20-top-signoff
+     - slice
+     - whole sign-off, SIGNOFF PASS
+     - clk +74.3
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 16,616 cells, 54.2%
+     - 3e7adbd
+   * - 2026-12-20-top-signoff
+     - top
+     - whole sign-off, SIGNOFF PASS
+     - clk +60.2 (extracted)
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 29,930 cells, 79.8%
+     - 3e7adbd
+
 Overflow is that of the global route estimate at the end of placement. The
 top's estimate needed nine rounds to clear 577 overflowing edges, all at the
 inner pin fields of the west slices.

@@ -1,4 +1,20 @@
 name,figure,value
+mahseer,bench_latency_cycles,10
+mahseer,bench_load_end_ns,9188
+mahseer,bench_lookup_mps,595.898
+mahseer,cell_area_um2,3905.68
+mahseer,core_area_um2,317800
+mahseer,die_area_um2,322853
+mahseer,excepted_endpoints,4676
+mahseer,exceptions,24
+mahseer,hold_slack_ns,0.004218
+mahseer,max_delays_ns,11.785
+mahseer,period_ns,0.833
+mahseer,power_mw,298.262
+mahseer,setup_slack_ns,0.060249
+mahseer,synth_cells,14304
+mahseer,timed_endpoints,52068
+mahseer,wire_length_um,1.03256e+06
 slice,bench_latency_cycles,10
 slice,bench_load_end_ns,9188
 slice,bench_lookup_mps,595.898
