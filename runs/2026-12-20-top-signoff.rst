@@ -177,7 +177,11 @@ power-off              no unknown in always-on logic, slices 0 to 3 at  an open 
 drop maps              one picture a rail from sign-off's output        a rail's file missing, a cut line
 =====================  ===============================================  ===================================
 
-The make targets of these checks are listed in the verification document.
+The four-state runs were repeated on the final build folder (RTL,
+synthesized and final netlists). The power-off run on the synthesized
+netlist stopped at its 30 min limit while two whole sign-off runs loaded
+the machine, and passed in 6 min 16 s when run alone. The make targets of
+these checks are listed in the verification document.
 The top's VDD and VSS maps are ``runs/images/mahseer_drop_vdd_small.png``
 and ``mahseer_drop_vss_small.png``.
 
