@@ -467,7 +467,11 @@ $(TOP)/mahseer_routed.png: $(TOP)/6_final.odb flow/picture.tcl
 
 # The whole sign-off of the routed top, one run at a time on this machine
 mahseer-route: $(TOP)/6_final.gds mahseer-routed-picture mahseer-handoff
-mahseer-signoff: mahseer-route
+# The power sources in the configuration are a copy of the bump feed
+# points, so the run stops when they differ from the layout's.
+mahseer-signoff: mahseer-route $(TOP)/bump_sources.toml
+	@diff <(grep '"M9"' $(TOP)/bump_sources.toml) <(grep '"M9"' signoff/mahseer.toml) > /dev/null || \
+	  { echo "mahseer-signoff: power sources of signoff/mahseer.toml differ from $(TOP)/bump_sources.toml"; exit 1; }
 	signoff run signoff/mahseer.toml --out $(BUILD)/signoff/mahseer.full
 
 # Floorplan, scan and supply targets of the placed top
