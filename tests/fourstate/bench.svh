@@ -409,6 +409,27 @@
       @(posedge clk);
   endtask
 
+  // Assert and release the three resets
+  // Each release falls between the edges of every clock, and the last three pclk edges let
+  // the synchronizers pass it.
+  task automatic assert_resets();
+    #(0.1);
+    rst_n = 1'b0;
+    bus_rst_n = 1'b0;
+    presetn = 1'b0;
+  endtask
+
+  task automatic release_resets();
+    #(43.2 - $realtime);
+    rst_n = 1'b1;
+    #(4.6);
+    bus_rst_n = 1'b1;
+    #(3.2);
+    presetn = 1'b1;
+    repeat (3)
+      @(posedge pclk);
+  endtask
+
   // Keep descriptor streams
   typedef struct {
     descriptor_t desc;

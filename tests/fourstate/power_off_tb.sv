@@ -239,18 +239,8 @@ module power_off_tb;
     supply_off();
 
     // Reset with VDD_SW off
-    #(0.1);
-    rst_n = 1'b0;
-    bus_rst_n = 1'b0;
-    presetn = 1'b0;
-    #(43.2 - $realtime);
-    rst_n = 1'b1;
-    #(4.6);
-    bus_rst_n = 1'b1;
-    #(3.2);
-    presetn = 1'b1;
-    repeat (3)
-      @(posedge pclk);
+    assert_resets();
+    release_resets();
     check_clk_outputs = 1;
     check_bus_outputs = 1;
     check_apb_outputs = 1;

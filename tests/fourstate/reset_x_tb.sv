@@ -126,10 +126,7 @@ module reset_x_tb;
     clear_all();
 
     // Reset from unknown state
-    #(0.1);
-    rst_n = 1'b0;
-    bus_rst_n = 1'b0;
-    presetn = 1'b0;
+    assert_resets();
     note("resets asserted, every register unknown");
     fork
       begin
@@ -145,15 +142,8 @@ module reset_x_tb;
         check_apb_outputs = 1;
       end
     join
-    #(43.2 - $realtime);
-    rst_n = 1'b1;
-    #(4.6);
-    bus_rst_n = 1'b1;
-    #(3.2);
-    presetn = 1'b1;
+    release_resets();
     note("resets released");
-    repeat (3)
-      @(posedge pclk);
 
     // Check registers and idle ports
     check_register_map();
