@@ -89,3 +89,8 @@ min = 595.24
 [[goal]]
 figure = "bench_latency_cycles"
 max = 14
+
+# outline at RTL freeze: 439.776 x 734.130 um, two columns of four slices with the spine between
+[[goal]]
+figure = "die_area_um2"
+max = 322854

@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# outline at RTL freeze: 180.576 x 172.530 um, the core sized for 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 31155
