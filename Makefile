@@ -75,13 +75,16 @@ SLICE_PARAMETERS := $(if $(L1_FANOUT),L1_FANOUT=$(L1_FANOUT))
 all: slice
 
 # What CI runs
-check: function-check unit-engine fourstate slice-ci mahseer-early
+check: function-check unit-engine fourstate slice-ci check-frozen-slice-bad mahseer-early
+
+# Flags of both whole runs, such as --release or --record
+SIGNOFF_FLAGS ?=
 
 # Every level from the RTL to GDS, its whole sign-off run and the
 # project's own checks of the routed design. Run it with -k, so that each
 # check reports even when an earlier one fails.
 signoff: slice-signoff mahseer-signoff slice-scan-shift mahseer-scan-shift check-scan-shift-bad \
-  flat-timing check-flat-timing-bad check-routed check-routed-bad fourstate \
+  flat-timing check-flat-timing-bad check-routed check-routed-bad check-frozen-bad fourstate \
   fourstate-reset-netlist fourstate-power-off-netlist fourstate-reset-final fourstate-power-off-final
 
 # Sign-off's function checks at both levels, each in a folder of its own
@@ -323,7 +326,7 @@ $(MACRO_POWER_LIBS) &: scripts/macro_power_libs.py $(MACRO_LIBS)
 # The whole sign-off of the routed slice, one run at a time on this machine
 slice-route: $(SLICE)/6_final.gds slice-routed-picture slice-handoff
 slice-signoff: slice-route slice-power-libs
-	signoff run signoff/slice.toml -D macro_power_libs=$(SLICE)/power_libs --out $(BUILD)/signoff/slice.full
+	signoff run signoff/slice.toml -D macro_power_libs=$(SLICE)/power_libs $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/slice.full
 
 # --- top ---
 
@@ -472,7 +475,7 @@ mahseer-route: $(TOP)/6_final.gds mahseer-routed-picture mahseer-handoff
 mahseer-signoff: mahseer-route $(TOP)/bump_sources.toml
 	@diff <(grep '"M9"' $(TOP)/bump_sources.toml) <(grep '"M9"' signoff/mahseer.toml) > /dev/null || \
 	  { echo "mahseer-signoff: power sources of signoff/mahseer.toml differ from $(TOP)/bump_sources.toml"; exit 1; }
-	signoff run signoff/mahseer.toml --out $(BUILD)/signoff/mahseer.full
+	signoff run signoff/mahseer.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mahseer.full
 
 # Floorplan, scan and supply targets of the placed top
 mahseer-check: $(TOP)/3_3_place_detail.odb

@@ -543,6 +543,22 @@ rounds to 180 um. The side is not sensitive to the cell count, since every
 1,000 cells move it by less than 1 um, and the floorplan script sets it from
 the synthesized area.
 
+Since the RTL freeze the outline is fixed at 180.576 x 172.530 um. The
+floorplan still derives it from the synthesized area and stops when the
+derivation gives another outline.
+
+The routed slice is held to 53% within -0.7 and +1.5 points. The lower
+margin comes from the sizing itself. The core is sized with an estimate of
+16 taps a row, where about 9 are placed, and its width snaps up to 0.432 um,
+so the scan netlist with its taps and macros fills about 52.5% at the
+floorplan. The upper margin is for the cells that the flow adds. In the
+slice's routing run at commit 3e7adbd these were hold buffers at the
+macros' 1,442 inputs (227 um², 0.8 points), port buffers on 1,186 pins
+(88 um², 0.3 points) and the clock tree (31 um², 0.1 points), which took the
+share to 54.2%. A core sized for 51% would give about 52.2% and fail. The
+check is run on a copy of the routed slice with the core's top 4% of rows
+removed, as in a core sized for about 56%, and fails it (56.5%).
+
 Macros stand in R0 or MY only, so their pin edges stay vertical, and every
 pin edge faces a logic channel. In R0 (slice 0) the slice is arranged from
 west to east as follows:

@@ -9,6 +9,18 @@ proc flow_step {message} {
   puts "flow: $message"
 }
 
+# Stop unless a derived die equals the frozen outline to the database unit
+proc check_frozen_die {width height frozen} {
+  lassign $frozen frozen_width frozen_height
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach {name derived wanted} [list width $width $frozen_width height $height $frozen_height] {
+    if {round($derived * $dbu) != round($wanted * $dbu)} {
+      flow_fail [format "derived die %s %.3f um differs from the frozen %.3f um" $name $derived $wanted]
+    }
+  }
+  flow_step [format "die %.3f x %.3f um, the frozen outline" $width $height]
+}
+
 proc read_kit_lefs {} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(EXTRA_LEFS)] {

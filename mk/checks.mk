@@ -65,7 +65,10 @@ check-utilization-bad:
 	$(call bad_case,rows,$(SLICE)/6_final.def,$(CHECK_CASES)/slice_rows.def, \
 	  DEF_FILE=$(CHECK_CASES)/slice_rows.def $(UTILIZATION_CHECK),FAIL utilization, \
 	  a core of half the height)
-	@echo "$@: 1 passed, 0 failed"
+	$(call bad_case,short_core,$(SLICE)/6_final.def,$(CHECK_CASES)/slice_short_core.def, \
+	  DEF_FILE=$(CHECK_CASES)/slice_short_core.def $(UTILIZATION_CHECK),FAIL utilization, \
+	  a core sized for about 56%)
+	@echo "$@: 2 passed, 0 failed"
 
 # Slice columns of the placed top on their bad inputs: an east slice not
 # mirrored, and a channel widened to 13.9 um
@@ -97,3 +100,33 @@ check-ir-maps-bad:
 	  python3 scripts/ir_maps.py $(CHECK_CASES)/ir_garbled $(CHECK_CASES)/ir_maps --level slice \
 	  --rails "$(call supply_nets,slice)",FAIL$(comma) .* is not understood,maps from a cut line)
 	@echo "$@: 2 passed, 0 failed"
+
+# Frozen outline
+# The floorplans run from a copy of the flow whose settings would derive
+# another outline, and must stop: the slice sized for 52%, the top with
+# 12 um slice gaps.
+.PHONY: check-frozen-bad check-frozen-slice-bad check-frozen-mahseer-bad
+check-frozen-bad: check-frozen-slice-bad check-frozen-mahseer-bad
+
+# Run a floorplan from a changed copy of the flow: level, settings change,
+# environment
+define frozen_case
+@rm -rf $(CHECK_CASES)/frozen_$(1) && mkdir -p $(CHECK_CASES)/frozen_$(1)/logs $(CHECK_CASES)/frozen_$(1)/reports
+cp -r flow $(CHECK_CASES)/frozen_$(1)/flow
+sed -i '$(2)' $(CHECK_CASES)/frozen_$(1)/flow/$(1)/settings.tcl
+@! cmp -s flow/$(1)/settings.tcl $(CHECK_CASES)/frozen_$(1)/flow/$(1)/settings.tcl || \
+  { echo "$@: the settings copy is unchanged"; exit 1; }
+@echo "$@: floorplan with '$(2)', which must stop"
+@if $(3) FLOW_DIR=$(CHECK_CASES)/frozen_$(1)/flow RESULTS=$(CHECK_CASES)/frozen_$(1) \
+  REPORTS=$(CHECK_CASES)/frozen_$(1)/reports LOGS=$(CHECK_CASES)/frozen_$(1)/logs \
+  $(LAYOUT_RUN) $(CHECK_CASES)/frozen_$(1)/flow/$(1)/floorplan.tcl > $(CHECK_CASES)/frozen_$(1)/floorplan.log 2>&1; \
+  then echo "$@: the floorplan passed a changed outline"; exit 1; fi
+@grep "differs from the frozen" $(CHECK_CASES)/frozen_$(1)/floorplan.log
+@echo "$@: 1 passed, 0 failed"
+endef
+
+check-frozen-slice-bad: $(SLICE)/1_synth.v
+	$(call frozen_case,slice,s/^set utilization 0.53$$/set utilization 0.52/,$(SLICE_ENV))
+
+check-frozen-mahseer-bad: $(TOP)/1_synth.v $(SLICE_VIEWS)
+	$(call frozen_case,mahseer,s/^set slice_gap 10.0$$/set slice_gap 12.0/,$(TOP_ENV))

@@ -79,7 +79,7 @@ if {[info exists utilization]} {
     [dict get $areas macros] [dict get $areas fill]]
   lassign $utilization_tolerance below above
   result utilization [expr {$share >= $utilization - $below && $share <= $utilization + $above}] \
-    [format "%.1f%% of the core, target %.0f%% (-%.0f, +%.0f)" [expr {100 * $share}] \
+    [format "%.1f%% of the core, target %.0f%% (-%.1f, +%.1f)" [expr {100 * $share}] \
       [expr {100 * $utilization}] [expr {100 * $below}] [expr {100 * $above}]]
 }
 

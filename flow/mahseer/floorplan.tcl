@@ -46,6 +46,7 @@ set die_width [expr {$east_x + $slice_width + $edge_x}]
 set die_height [expr {$edge + 3 * $pitch_y + $slice_height + $edge}]
 set row_height 0.27
 set die_height [expr {ceil($die_height / $row_height) * $row_height}]
+check_frozen_die $die_width $die_height $frozen_die
 flow_step [format "die %.2f x %.2f um, spine %.2f um, slice gaps %.2f um" \
   $die_width $die_height [expr {$east_x - $edge_x - $slice_width}] \
   [expr {$pitch_y - $slice_height}]]

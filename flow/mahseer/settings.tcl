@@ -1,6 +1,10 @@
 # Top settings
 
 # floorplan
+# Outline frozen with the RTL (README, RTL freeze): the floorplan derives
+# the die from the slice's outline and stops when the derivation gives
+# another.
+set frozen_die {439.776 734.130}
 set slice_master mahseer_slice
 set slice_gap 10.0
 set spine_width 60.0

@@ -122,6 +122,7 @@ flow_step [format "core %.2f x %.2f um, %.0f um of it for logic, at %.0f%% use" 
 # Make the die and rows
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+check_frozen_die $die_width $die_height $frozen_die
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin \

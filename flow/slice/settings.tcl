@@ -1,8 +1,15 @@
 # Slice settings
 
 # floorplan
+# Outline frozen with the RTL (README, RTL freeze): the floorplan derives
+# the die from the netlist and stops when the derivation gives another.
+set frozen_die {180.576 172.530}
 set utilization 0.53
-set utilization_tolerance {0.02 0.05}
+# The routed share may lie 0.7 points below the target, since the core is
+# sized with a tap estimate of 16 a row (about 9 are placed) and its width
+# snaps up to 0.432 um, and 1.5 points above it for the port, hold and
+# clock buffers that the flow adds (Floorplan section of the plan).
+set utilization_tolerance {0.007 0.015}
 set site asap7sc7p5t
 # The core margin is a whole number of rows and of M4 pitches, so that a
 # macro at the core's edge has its pins on M4 tracks.

@@ -5,7 +5,7 @@
 # reject.
 lassign $argv kind input output
 if {$output eq ""} {
-  puts "usage: tclsh bad_from_good.tcl clamp_bypass|clamp_enable|slvt|rows|turned_slice|wide_channel|ir_missing|ir_garbled INPUT OUTPUT"
+  puts "usage: tclsh bad_from_good.tcl clamp_bypass|clamp_enable|slvt|rows|short_core|turned_slice|wide_channel|ir_missing|ir_garbled INPUT OUTPUT"
   exit 2
 }
 
@@ -72,6 +72,26 @@ switch -- $kind {
       set kept {}
       foreach line [split $text \n] {
         if {[regexp {^ROW \S+ \S+ \S+ (\S+) } $line -> y] && $y > $middle} {
+          incr changes
+          continue
+        }
+        lappend kept $line
+      }
+      set text [join $kept \n]
+    }
+  }
+  short_core {
+    # Drop the rows of the core's top 4%, as in a core sized for about 56%
+    set heights {}
+    foreach {line y} [regexp -all -inline -line {^ROW \S+ \S+ \S+ (\S+) .*$} $text] {
+      lappend heights $y
+    }
+    if {[llength $heights] > 0} {
+      set bottom [tcl::mathfunc::min {*}$heights]
+      set limit [expr {$bottom + 0.96 * ([tcl::mathfunc::max {*}$heights] - $bottom)}]
+      set kept {}
+      foreach line [split $text \n] {
+        if {[regexp {^ROW \S+ \S+ \S+ (\S+) } $line -> y] && $y > $limit} {
           incr changes
           continue
         }
