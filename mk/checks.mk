@@ -1,4 +1,4 @@
-# Clamp, SLVT, utilization and drop map checks
+# Clamp, SLVT, utilization, drop map and chip drop checks
 
 .PHONY: mahseer-clamp-check check-clamp-bad slice-slvt mahseer-slvt check-slvt-bad \
   slice-utilization check-utilization-bad check-columns-bad slice-ir-maps mahseer-ir-maps check-ir-maps-bad \
@@ -24,8 +24,9 @@ tclsh tests/cases/bad_from_good.tcl $(1) $(2) $(3)
 @grep "$(5)" $(3).log
 endef
 
-check-routed: mahseer-clamp-check slice-slvt mahseer-slvt slice-utilization slice-ir-maps mahseer-ir-maps
-check-routed-bad: check-clamp-bad check-slvt-bad check-utilization-bad check-ir-maps-bad check-columns-bad
+check-routed: mahseer-clamp-check slice-slvt mahseer-slvt slice-utilization slice-ir-maps mahseer-ir-maps chip-drop
+check-routed-bad: check-clamp-bad check-slvt-bad check-utilization-bad check-ir-maps-bad check-columns-bad \
+  check-chip-drop-bad
 
 # Clamps of the switched slices
 CLAMP_CHECK = UPF=constraints/mahseer.upf SLICE_LEF=$(SLICE_LEF) $(CHECK_RUN) scripts/check_clamps.tcl
@@ -88,9 +89,14 @@ slice-ir-maps:
 	python3 scripts/ir_maps.py $(SLICE_SIGNOFF)/ir $(SLICE)/ir_maps --level slice \
 	  --rails "$(call supply_nets,slice)" --limits signoff/slice.limits.toml
 
+# The top's VDD_SW feeds only the four east slice nodes, so its map is
+# drawn with 12 um bins over the die, one square a node.
+TOP_IR_MAPS = python3 scripts/ir_maps.py $(TOP_SIGNOFF)/ir $(TOP)/ir_maps --level mahseer \
+  --rails "$(call supply_nets,mahseer)" --limits signoff/mahseer.limits.toml --area $(call die_outline,mahseer)
+
 mahseer-ir-maps:
-	python3 scripts/ir_maps.py $(TOP_SIGNOFF)/ir $(TOP)/ir_maps --level mahseer \
-	  --rails "$(call supply_nets,mahseer)" --limits signoff/mahseer.limits.toml
+	$(TOP_IR_MAPS) --draw "VDD VSS"
+	$(TOP_IR_MAPS) --draw VDD_SW --smallest-bin 12
 
 check-ir-maps-bad:
 	$(call bad_case,ir_missing,$(SLICE_SIGNOFF)/ir,$(CHECK_CASES)/ir_missing, \

@@ -56,7 +56,7 @@ def read_voltages(path):
     return numpy.array(points)
 
 
-def draw(name, level, points, supply, nominal, limit, image):
+def draw(name, level, points, supply, nominal, limit, image, width=900, area=None, smallest_bin=SMALLEST_BIN):
     from matplotlib import pyplot
 
     x, y, volts = points.T
@@ -65,18 +65,22 @@ def draw(name, level, points, supply, nominal, limit, image):
     share = 100.0 * drop[worst] / 1000.0 / nominal
 
     # Bin the pins and keep the worst drop of each bin
-    step = max(max(x.max() - x.min(), y.max() - y.min()) / BINS, SMALLEST_BIN)
-    columns = int((x.max() - x.min()) / step) + 1
-    rows = int((y.max() - y.min()) / step) + 1
+    left, bottom, right, top = area if area else (x.min(), y.min(), x.max(), y.max())
+    if x.min() < left or x.max() > right or y.min() < bottom or y.max() > top:
+        fail(f"{name} has pins outside the area {left:g} {bottom:g} {right:g} {top:g}")
+    step = max(max(right - left, top - bottom) / BINS, smallest_bin)
+    columns = int((right - left) / step) + 1
+    rows = int((top - bottom) / step) + 1
     grid = numpy.full((rows, columns), numpy.nan)
-    column = ((x - x.min()) / step).astype(int)
-    row = ((y - y.min()) / step).astype(int)
+    column = ((x - left) / step).astype(int)
+    row = ((y - bottom) / step).astype(int)
     numpy.fmax.at(grid, (row, column), drop)
 
-    figure, axes = pyplot.subplots(figsize=(7.5, 7.5 * rows / columns + 0.8), dpi=120)
+    # Scale the resolution to the width, so that a smaller map keeps its layout
+    figure, axes = pyplot.subplots(figsize=(7.5, 7.5 * rows / columns + 0.8), dpi=width / 7.5)
     shown = axes.imshow(grid, origin="lower", cmap="inferno_r", interpolation="nearest",
                         vmin=0.0, vmax=max(drop[worst], 1e-6),
-                        extent=(x.min(), x.min() + columns * step, y.min(), y.min() + rows * step))
+                        extent=(left, left + columns * step, bottom, bottom + rows * step))
     axes.set_facecolor("#c8d0d8")
     axes.plot(x[worst], y[worst], marker="x", color="#00a0ff", markersize=10, markeredgewidth=2, clip_on=False)
     axes.set_xlabel("x (um)")
@@ -101,6 +105,11 @@ def main():
     parser.add_argument("--level", required=True, help="level name for the titles")
     parser.add_argument("--rails", default="", help="rails that must be present")
     parser.add_argument("--limits", type=pathlib.Path, help="limits file with ir_drop_pct")
+    parser.add_argument("--draw", default="", help="rails to draw, all when empty")
+    parser.add_argument("--width", type=int, default=900, help="width of each PNG in pixels")
+    parser.add_argument("--area", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="extent of the maps in um, the pins' own when not given")
+    parser.add_argument("--smallest-bin", type=float, default=SMALLEST_BIN, help="smallest bin in um")
     arguments = parser.parse_args()
 
     # Find the rails
@@ -131,11 +140,16 @@ def main():
         fail("matplotlib is not installed (python3 -m pip install matplotlib)")
     matplotlib.use("Agg")
 
+    # Draw the rails asked for
+    drawn = arguments.draw.split() or rails
+    unknown = sorted(set(drawn) - set(rails))
+    if unknown:
+        fail(f"no rail {', '.join(unknown)} in {arguments.ir}")
     arguments.output.mkdir(parents=True, exist_ok=True)
-    for rail in rails:
+    for rail in drawn:
         draw(rail, arguments.level, voltages[rail], supplies[rail], nominal, limit,
-             arguments.output / f"{rail}.png")
-    print(f"ir_maps: {len(rails)} maps written to {arguments.output}")
+             arguments.output / f"{rail}.png", arguments.width, arguments.area, arguments.smallest_bin)
+    print(f"ir_maps: {len(drawn)} maps written to {arguments.output}")
 
 
 if __name__ == "__main__":

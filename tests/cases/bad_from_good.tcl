@@ -5,7 +5,7 @@
 # reject.
 lassign $argv kind input output
 if {$output eq ""} {
-  puts "usage: tclsh bad_from_good.tcl clamp_bypass|clamp_enable|slvt|rows|short_core|turned_slice|wide_channel|ir_missing|ir_garbled INPUT OUTPUT"
+  puts "usage: tclsh bad_from_good.tcl clamp_bypass|clamp_enable|slvt|rows|short_core|turned_slice|wide_channel|ir_missing|ir_garbled|slice_node_low|slice_node_missing INPUT OUTPUT"
   exit 2
 }
 
@@ -35,6 +35,49 @@ if {$kind in {ir_missing ir_garbled}} {
     close $channel
   }
   puts "bad_from_good: $output, $kind, [file tail $victim]"
+  exit 0
+}
+
+# Copy the top's ir folder by links, with slice 5's node on VDD_SW 20 mV
+# lower or left out
+if {$kind in {slice_node_low slice_node_missing}} {
+  set rail [file join $input VDD_SW.voltage.csv]
+  if {![file isfile $rail]} {
+    puts "bad_from_good: FAIL, no VDD_SW voltages in $input"
+    exit 1
+  }
+  file delete -force $output
+  file mkdir $output
+  foreach path [glob -directory $input *] {
+    if {[file tail $path] ne [file tail $rail]} {
+      file link -symbolic [file join $output [file tail $path]] [file normalize $path]
+    }
+  }
+  set channel [open $rail]
+  set lines [split [string trimright [read $channel] \n] \n]
+  close $channel
+  set kept {}
+  set changes 0
+  foreach line $lines {
+    set fields [split $line ,]
+    if {[lindex $fields 0] eq "u_slice5"} {
+      incr changes
+      if {$kind eq "slice_node_missing"} {
+        continue
+      }
+      lset fields end [format %.6f [expr {[lindex $fields end] - 0.020}]]
+      set line [join $fields ,]
+    }
+    lappend kept $line
+  }
+  if {$changes == 0} {
+    puts "bad_from_good: FAIL, no node of u_slice5 in $rail"
+    exit 1
+  }
+  set channel [open [file join $output VDD_SW.voltage.csv] w]
+  puts $channel [join $kept \n]
+  close $channel
+  puts "bad_from_good: $output, $kind, $changes changes"
   exit 0
 }
 
