@@ -1,0 +1,406 @@
+Mahseer-GPL integration notes
+=============================
+
+Mahseer-GPL is the policy lookup of one switch pipeline, delivered as the
+hardened block ``mahseer``. It holds eight slices (``mahseer_slice``, each
+hardened once and placed as ``u_slice0`` to ``u_slice7``), the APB
+registers, the update engine, the clamps of the switched slices and a
+576-bit bus that only passes through. Slices 4 to 7 run from the switched
+supply VDD_SW, and everything else from VDD. This guide tells you, as the
+chip's integrator, how to place the block, clock it, reset it, power it and
+test it, and which files you receive. What the ports and registers do is
+specified in Mahseer-GPL interface.
+
+Every figure below names the run it comes from. The runs are these.
+
+============  ===============================================================
+Run           What it is
+============  ===============================================================
+sign-off      the whole sign-off runs, both SIGNOFF PASS, of the slice at
+              commit 3e7adbd and of the top at fe2e6b6
+              (``build/signoff/*.full``, runs record 2026-12-20-top-signoff)
+build         the layout that those runs read, made from empty at commit
+              3e7adbd, whose layout inputs are unchanged at bc69198
+              (``build/slice``, ``build/mahseer`` with their ``logs``)
+flat timing   ``make flat-timing`` on that build at commit 7774795
+scan shift    ``make slice-scan-shift mahseer-scan-shift`` on that build
+============  ===============================================================
+
+Outline and layers
+------------------
+
+Both outlines were frozen with the RTL. The slices stand in two columns of
+four, slice 0 at the south of the west column and slice 4 at the south of
+the east column, with the east column mirrored so that every slice's inner
+edge faces the spine between the columns.
+
+=======  =====================  =====================
+Level    Die (um)               Core (um)
+=======  =====================  =====================
+slice    180.576 x 172.530      176.256 x 168.210
+top      439.776 x 734.130      435.456 x 729.810
+=======  =====================  =====================
+
+The outlines are those of sign-off. In the build the west slices stand in
+R0 at x 8.64 um and the east slices in MY at x 250.56 um, in rows at y 8.64,
+190.08, 371.52 and 552.96 um. The channels between slices are 8.91 um,
+8.64 um separate the slices from the die edge, and the spine is 61.34 um
+wide (``6_final.def``, ``2_1_floorplan.log``).
+
+The top's pins are on all four edges (build, ``mahseer.lef``).
+
+======  =====  =====  ========================================================
+Edge    Layer  Pins   Ports
+======  =====  =====  ========================================================
+west    M6     1,512  ``descN_*`` and ``resN_*`` of slices 0 to 3, each beside
+                      its slice
+east    M6     1,512  the same for slices 4 to 7
+north   M7     579    ``bus_in_*``, ``bus_clk``, ``bus_rst_n`` over the spine
+south   M7     744    ``bus_out_*`` over the spine, APB, ``pclk``, ``presetn``,
+                      ``pwr_sw_on``, ``pwr_sw_good``, ``clk``, ``rst_n``,
+                      ``scan_*`` and ``test_mode``
+======  =====  =====  ========================================================
+
+On the south edge ``clk`` and ``test_mode`` stand at x 84.9 um, under the
+west column, and ``pwr_sw_good`` at x 425.0 um, near the south-east corner.
+The slice has 378 pins on its outer edge (``desc_*``, ``res_*``) and 810 on
+its inner edge, on M4 and M6, and its supply pins are M6 straps (build,
+``mahseer_slice.lef``).
+
+==========  ===========================================================
+Layers      Use
+==========  ===========================================================
+M1 to M6    slice signals and grid, slice supply pins on M6, top cells
+            and signals between the slices
+M7          top signals, and straps joining the slices' M6 supply pins
+M8, M9      the top's supply mesh, with the bump pins on M9
+==========  ===========================================================
+
+The slice's abstract blocks M1 to M6 over its outline, which leaves M7 to
+M9 above it to the top. The top's abstract blocks M1 to M9 over its whole
+outline, so no layer is left free above it, and no route or strap of yours
+may cross it. You reach the block only through its edge pins and its bumps.
+
+Clocks
+------
+
+The three clocks are asynchronous to each other. Setup uncertainty is 3% of
+each period and hold uncertainty 8 ps. In scan shift every clock runs at
+10 ns with 300 ps of setup uncertainty.
+
+=============  ========  ==========  ===========  ===============================
+Clock          Edge      Period      Setup unc.   Logic
+=============  ========  ==========  ===========  ===============================
+``clk``        south     833 ps      25 ps        slices, engine, registers,
+                                                  broadcast
+``bus_clk``    north     952 ps      29 ps        bus pipeline
+``pclk``       south     10 ns       300 ps       APB side of the bridge
+=============  ========  ==========  ===========  ===============================
+
+The insertion delay is the mean clock arrival at a level's own registers,
+measured from its clock pin. SRAMs and clock gates are not counted.
+
+============================  ========  ========  ========  ===================
+Level and clock               SS (ps)   TT (ps)   FF (ps)   Run
+============================  ========  ========  ========  ===================
+slice ``clk``                 196.4     150.4     125.8     build, views logs
+slice ``clk``                 207.5     158.0     131.3     sign-off
+top ``clk``                   481.2     371.6     311.6     build, views logs
+top ``clk``                   493.3     382.7     322.2     sign-off
+top ``bus_clk``               346.5     267.0     223.7     sign-off
+top ``pclk``                  88.2      67.1      55.5      sign-off
+============================  ========  ========  ========  ===================
+
+The views logs (``7_views_ss.log`` and so on, "mean arrival") belong to the
+Liberty views of the same corner. Those views give each clock pin's range
+as its minimum and maximum clock tree paths. At the top, rising with an
+ideal input slew, ``clk`` spans 366.5 to 524.8 ps at SS, 288.5 to 415.8 ps
+at TT and 246.1 to 356.7 ps at FF (build).
+
+The top's ``clk`` tree is balanced to the slices' registers, not to their
+clock pins. Each slice pin receives the clock early by the slice's
+insertion delay (196.4 ps at SS), so that the slices' and the top's
+registers share one mean arrival. In the build the slice pins are reached
+305.4 to 351.0 ps after the ``clk`` pin at SS, and the top's registers at
+508.6 ps after the tree (``4_1_cts.log``) and at 481.2 ps once routed. Flat
+timing puts the port registers of ``clk`` within -28.8 to +28.6 ps of the
+mean at SS.
+
+Balance your tree in the same way. Treat each clock pin of ``mahseer`` as a
+sink whose registers lie one insertion delay behind it, and give your
+registers that exchange data with the block the same arrival as the
+block's registers, which the port budgets below assume. The ``clk`` pin
+then receives its clock earlier than your registers beside it by 481.2 ps
+at SS, 371.6 ps at TT and 311.6 ps at FF (build, views logs), and
+``bus_clk`` and ``pclk`` by their own figures above.
+
+Port budgets
+------------
+
+Each budget counts from the mean clock arrival at the block's registers of
+the port's clock (``at_mean_arrival`` of the sign-off procedures). An input
+budget is the time that your side may take after that edge to present the
+data at the pin. An output budget is the time left on your side, from the
+pin to your capturing register. Every minimum is 0, so your data must not
+change before that edge, and the block's outputs may change from it on. The
+descriptor, result, bus and APB budgets are the specification's, as the
+locked limits and the constraints give them, and the test pins take the APB
+budgets. The constraints assume a BUFx2_ASAP7_75t_R driving every input
+and a 5 fF load on every output.
+
+========================================  ===========  ========  =========
+Ports                                     Clock        In (ps)   Out (ps)
+========================================  ===========  ========  =========
+``descN_valid`` and descriptor fields     ``clk``      300
+``descN_ready``, ``resN_*``               ``clk``                380
+``bus_in_valid``, ``bus_in_data``         ``bus_clk``  450
+``bus_out_valid``, ``bus_out_data``       ``bus_clk``            420
+``apb_*``                                 ``pclk``     4,000     4,500
+``scan_en``, ``test_mode``                ``clk``      4,000
+``scan_in``, ``scan_out`` (shift only)    the chain's  4,000     4,500
+========================================  ===========  ========  =========
+
+In the shift mode every port takes 4,000 ps in and 4,500 ps out against its
+own clock at 10 ns. In the functional modes ``scan_in`` is bounded only by
+10 ns and ``scan_out`` is not timed.
+
+The asynchronous pins carry a bound instead of a budget, with no hold check.
+``rst_n`` and ``pwr_sw_good`` are bounded to one ``clk`` period from the pin
+to their synchronizers, counted from the clock's source, and ``pwr_sw_on``
+to one ``clk`` period from its register to the pin. ``bus_rst_n`` takes one
+``bus_clk`` period and ``presetn`` one ``pclk`` period. Your side drives
+these pins at any time, and the regulator samples ``pwr_sw_on`` as a level.
+
+Resets
+------
+
+Each clock has an active-low reset, asserted asynchronously and released
+through a two-stage synchronizer on its own clock. Every other register
+resets synchronously, so keep each clock running while its reset is applied
+and released. No order is required, and you can assert any reset alone, at
+any time. The four-state post-reset check applies all three together with the
+clocks running and releases ``rst_n`` at 43.2 ns, ``bus_rst_n`` 4.6 ns later
+and ``presetn`` 3.2 ns after that, and no control output is unknown
+afterwards (runs record 2026-12-20-top-signoff).
+
+==============  ==============================================================
+Reset           What a reset of this domain alone shows at the ports
+==============  ==============================================================
+``rst_n``       Every ``descN_ready`` and ``resN_valid`` falls at once, the
+                result fields read 0, and descriptors in flight are dropped.
+                The ports open again seven ``clk`` edges after the release.
+                Every register takes its reset value, so lookups are disabled,
+                slices 4 to 7 are held in reset and clamped, ``pwr_sw_on``
+                falls and every ``TABLES_VALID`` bit is 0. APB accesses
+                complete with ``apb_slverr`` and ``apb_rdata`` 0 from the fall
+                until two ``pclk`` edges after the rise. The bus goes on.
+``bus_rst_n``   ``bus_out_valid`` falls, and ``bus_in_valid`` is ignored while
+                the reset is held and for two ``bus_clk`` edges after its
+                release. A word in flight may still load ``bus_out_data``.
+                Lookups and APB go on.
+``presetn``     ``apb_ready`` and ``apb_slverr`` stay 0 and no access
+                completes. A write that was waiting for the ``clk`` side is
+                performed once or not at all. Lookups, updates and the bus go
+                on.
+==============  ==============================================================
+
+``RESET_HOLD`` holds one slice in reset (bits 1 to 7, reset value 0xF0). A
+held slice keeps ``descN_ready`` at 0, receives no updates, and loses its
+``TABLES_VALID`` and ``LOOKUP_EN`` bits. Bits 7:4 read 1 and cannot be
+cleared while ``POWER.GOOD`` is 0.
+
+After the resets you bring the west slices up through the registers. Run
+``CLEAR``, which reaches slices 0 to 3 and sets their ``TABLES_VALID`` bits,
+load the tables with the insert and range commands, and then set
+``LOOKUP_EN`` bits 3:0. The east slices follow the power-on sequence below.
+Mahseer-GPL interface, sections "Clocks and resets" and "Slice enables",
+gives the full rules.
+
+Power
+-----
+
+========  ==================================  =====  ==========  ============  =====
+Rail      Feeds                               Bumps  Top drop    Slice drop    Sum
+========  ==================================  =====  ==========  ============  =====
+VDD       the top's units, slices 0 to 3,     35     1.48%       0.28%         1.76%
+          and the port buffers, clamps and           (10.4 mV)   (1.96 mV)
+          channel cells of the east column
+VDD_SW    ``u_slice4`` to ``u_slice7``        28     1.53%       0.28%         1.81%
+                                                     (10.7 mV)   (1.96 mV)
+VSS       everything, shared in metal         63     1.61%       0.22%         1.83%
+                                                     (11.3 mV)   (1.52 mV)
+========  ==================================  =====  ==========  ============  =====
+
+The drops are static, at the workload's peak, and all are estimates
+(sign-off). A slice's drop adds to the top's on the rail of its own pins.
+Sign-off holds the top to 1.9% and the slice to 0.5%, and
+``make chip-drop`` adds the two at each slice and scales the sum to 1.25
+times peak power against the specification's 3%: VDD 2.20%, VDD_SW 2.26%
+and VSS 2.28% (``u_slice3``, ``u_slice7`` and ``u_slice3``). The top's
+power is 298.3 mW at TT, of which the slices take 8 x 34.3 mW (sign-off,
+estimates).
+
+Bumps stand on a 50 um grid with 16 um pads, centred at x = 25 + 50i and
+y = 25 + 50j um from the die's origin, 9 columns by 14 rows. Supply and
+ground alternate in a checkerboard, starting with a supply bump at
+(25, 25). The five columns up to x 225 are VDD and VSS, over the west
+column and the spine, and the four from x 275 are VDD_SW and VSS, over the
+east column. Each bump is a pin of its net on M9 (``bump_VDD_0`` and so
+on), made of the two 2 um M9 straps under its pad. Your supply joins the
+block only at these 126 pins (build, ``2_2_pdn.log`` and ``mahseer.lef``).
+
+Under the bumps the mesh has 2 um straps on M8 and M9. M9 runs north to
+south in pairs of supply and VSS, 1.125 um apart on a 6.25 um pitch, VDD
+west of x 250.56 um and VDD_SW east of it. M8 runs east to west and carries
+VDD, VSS and VDD_SW in turn, each rail every 9.375 um, with VDD_SW trimmed
+to the east column. M8 thereby brings VDD across the east column to its
+always-on rows. M7 straps join the slices' M6 supply pins (build,
+``6_final.def``).
+
+The UPF (``constraints/mahseer.upf``) declares two domains and nothing else.
+
+===============  ========  ===================================================
+Domain           Supply    Elements
+===============  ========  ===================================================
+``PD_TOP``       VDD       the top, its clamps and slices 0 to 3
+``PD_SWITCHED``  VDD_SW    ``u_slice4`` to ``u_slice7``
+===============  ========  ===================================================
+
+VSS is shared, both supplies have the same voltage, and there are no switch
+cells, level shifters or isolation strategies. The clamps are AND gates of
+the RTL in ``PD_TOP``. The supplies are named only in the file's comments,
+so your UPF must create VDD, VDD_SW and VSS and connect them to the two
+domains. A board regulator switches VDD_SW on ``pwr_sw_on`` and reports it
+on ``pwr_sw_good``.
+
+To turn VDD_SW off:
+
+1. Clear ``LOOKUP_EN`` bits 7:4 and wait 14 cycles for the last results.
+2. Write ``CLAMP`` = 0xF0, clear ``UPDATE_EN`` bits 7:4 and set
+   ``RESET_HOLD`` bits 7:4.
+3. Clear ``POWER.SW_ON``. ``pwr_sw_on`` falls, the regulator turns VDD_SW
+   off and lowers ``pwr_sw_good``, and ``POWER.GOOD`` follows.
+
+To turn it on:
+
+1. Set ``POWER.SW_ON``, so that ``pwr_sw_on`` rises, and wait for
+   ``POWER.GOOD``.
+2. Clear ``RESET_HOLD`` bits 7:4 and set ``UPDATE_EN`` bits 7:4.
+3. Write ``CMD`` with ``RELOAD`` and mask 0xF0 and wait for ``STATUS.BUSY``
+   to fall. With slice 0 serving lookups this takes about 0.3 ms.
+4. Open the clamps (``CLAMP`` = 0), then set ``LOOKUP_EN`` bits 7:4.
+
+The regulator must hold VDD_SW for at least 20 ns after it lowers
+``pwr_sw_good``, because the forced clamps close four ``clk`` cycles after
+the fall. If VDD_SW collapses sooner, an east port can show an unknown
+ready or valid for up to four cycles. A fall of ``pwr_sw_good`` while
+``POWER.SW_ON`` is 1 is an unrequested loss. It sets ``POWER.LOSS``, sets
+``CLAMP`` and ``RESET_HOLD`` bits 7:4 and clears ``LOOKUP_EN``,
+``UPDATE_EN`` and ``TABLES_VALID`` bits 7:4. These bits stay until software
+runs the power-on sequence and clears ``LOSS`` by writing 1. The east
+slices' results in flight are lost, and slices 0 to 3 keep their full rate.
+Mahseer-GPL interface, section "Power control", is the reference.
+
+Test
+----
+
+Scan uses SDFH flops in chains that each hold one clock and one rail. All
+39 chain ports are on the south edge.
+
+==========  ===========  ==========  ========  =========================
+Chains      Clock        Flops       Inverted  Notes
+==========  ===========  ==========  ========  =========================
+4N to 4N+2  ``clk``      1,003 each  yes       chains 0 to 2 of slice N
+4N+3        ``clk``      1,000       no        chain 3 of slice N
+16 to 31    ``clk``      as above    as above  east slices, ``scan_out``
+                                               clamped to 0 while
+                                               ``pwr_sw_good`` is 0
+32, 33, 34  ``clk``      793 each    yes       top
+35          ``clk``      792         no        top
+36, 37      ``bus_clk``  577 each    yes       top, bus stages
+38          ``pclk``     82          no        top, APB side
+==========  ===========  ==========  ========  =========================
+
+The lengths are those of the scan shift run, which flushed every chain bit
+for bit. An inverted chain gives at ``scan_out`` the complement of what
+entered at ``scan_in``. The top's reset synchronizers have no scan twin and
+stay off the chains.
+
+For shift and capture hold ``test_mode`` at 1. It passes each reset pin
+straight around its synchronizer, and makes the east clamp enables follow
+the ``pwr_sw_good`` pin instead of the clamp registers, which carry shift
+data. Raise ``scan_en`` for shift. It is also the test enable of every
+clock gate. Shift all three clocks at 100 MHz. The scan shift run pulsed
+them together every 10 ns, with the resets inactive, and a pass of the
+longest chain took 1,131 cycles. In functional operation ``scan_en`` and
+``test_mode`` are 0.
+
+Estimates and what to run again
+-------------------------------
+
+The SRAMs are fakeram macros, which makes several results estimates.
+
+* Their timing views are typical only. Sign-off uses the same view at SS and
+  FF, derated by 10% each way, so every path and hold margin at an SRAM, and
+  the slice's insertion delay and views, are estimates.
+* Their power is the specification's figure for each macro, 3.0, 1.8, 2.6
+  and 1.0 mW for the 256x128, 256x64, 64x256 and 256x32, read from a copy of
+  their Liberty without internal power. The slice's 34.3 mW and the top's
+  298.3 mW are estimates (sign-off).
+* The top's drop is judged with each slice as one node of 34.3 mW, so the
+  VDD_SW map shows only four nodes, and the slice's own drop is added to it
+  rail by rail (see `Power`_). Both levels take their supply pins as ideal
+  sources, so the drop of your package, bumps and grid comes on top.
+* The SRAMs are empty cells in both GDS files, so DRC and LVS saw no
+  memory layout. DRC ran on a fifth of the 10 um windows at each level
+  (652 of 3,256 at the top).
+* The scan shift ran without timing and with SRAM stubs, and the
+  four-state power-off run forced only the east slices' outputs and SRAMs
+  unknown, not their flops.
+
+With real memory views you must run again the slice's timing at SS and FF
+and its hold repair, its timing views and insertion delay, and then the
+top's clock tree, which balances to that delay, and its views. Your own
+tree's balance then moves with them. Power and drop must be run again at
+both levels, with the top's drop on each slice's own grid. The GDS merge
+with the memory layouts, DRC and LVS, flat timing, the scan shift and the
+power-off run follow.
+
+Hand-off files
+--------------
+
+``make handoff`` builds ``build/handoff/slice`` and ``build/handoff/mahseer``.
+The SDC files have every number resolved, so that you can read them without
+the project's constraint files.
+
+==================================  ===================================  ===============================
+In ``slice/``                       In ``mahseer/``                      Content
+==================================  ===================================  ===============================
+``mahseer_slice.gds``               ``mahseer.gds``                      layout, SRAMs as empty cells,
+                                                                         the top's with the slice merged
+``mahseer_slice.lef``               ``mahseer.lef``                      abstract with outline and pins,
+                                                                         the top's with its bump pins
+``mahseer_slice.v``                 ``mahseer.v``                        final netlist with scan chains
+``mahseer_slice_<c>.lib``           ``mahseer_<c>.lib``                  timing views with clock tree
+                                                                         paths
+``mahseer_slice_<c>.spef``          ``mahseer_<c>.spef``                 parasitics
+``sdc/mahseer_slice_func.sdc``      ``sdc/mahseer_func.sdc``             functional mode
+none                                ``sdc/mahseer_sw_off.sdc``           VDD_SW off, clamp enables at 0
+``sdc/mahseer_slice_shift.sdc``     ``sdc/mahseer_shift.sdc``            scan shift mode
+none                                ``mahseer.upf``                      power domains
+``drop/<rail>.png``,                ``drop/<rail>.png``,                 drop map of each rail, each
+``.voltage.csv``, ``.ir.log``       ``.voltage.csv``, ``.ir.log``        pin's voltage and the analysis
+                                                                         log
+none                                ``drop/chip_drop.txt``, ``.csv``     drop of each rail at each slice,
+                                                                         top and slice added
+``reports/sdc_<mode>_read_back``    ``reports/sdc_<mode>_read_back``     each SDC read back in a plain
+                                                                         timer
+none                                ``reports/power_off.log``            four-state power-off run on the
+                                                                         final netlists
+none                                ``reports/clamp_check.log``          clamp netlist check
+``MANIFEST.csv``                    ``MANIFEST.csv``                     every file with its size, sum,
+                                                                         commit and the run that made it
+==================================  ===================================  ===============================
+
+Here ``<c>`` is ``ss``, ``tt`` or ``ff``. The three SPEF files of a level
+come from one extraction, because the kit has one set of rules.
