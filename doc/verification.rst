@@ -145,17 +145,21 @@ run. ``lookup_mps`` is the lowest slice's accepted descriptors per cycle over
      - The review's relocation case on an empty endpoint table (N into a
        full bucket whose depth-first path visits that bucket twice), checked
        by ``READ`` of the three rows, and an insert whose buckets lie in a
-       closed full pair, which must be refused and change nothing. Both
+       closed full pair, which must be refused and change nothing. Then
+       two inserts whose only path has 16 moves, one from each way (see
+       `Long paths and read-back`_), and a clear. Both
        tables are then filled to 870 entries with random keys, lookups off,
        and more inserts run with every descriptor of slices 1 to 7 using a
        present key. Reports the load at the first failed insert.
-     - R1, R2, D2
+     - R1, R2, D2, path limit
    * - swap
      - Two range copies whose level-one boundaries differ by half an
        interval, with level two in use and a rule for every class, so a
        search that mixes copies gives a wrong action. Six swaps with
-       lookups in flight and a write to the standby copy after each.
-     - ordering of a swap, range search
+       lookups in flight and a write to the standby copy after each. Then
+       eight class writes, each followed at once by a ``READ`` of a class
+       row (see `Long paths and read-back`_).
+     - ordering of a swap, range search, read-back
    * - reload
      - Finds back to back, then a reload of slices 4 to 7, while slices 0 to
        3 serve. Slice 0 must keep at least 595.24 M lookups/s over whole
@@ -236,6 +240,35 @@ interval 2 alternate between two other classes, each with its own rule. The
 run looks up the port at every boundary and the port below it, so a boundary
 written or compared wrongly, or a ``dport`` bit held, gives a wrong action.
 
+Long paths and read-back
+------------------------
+
+The relocation run builds two chains of 17 full buckets, one starting in
+each way. Bucket k of a chain lies in the other way from bucket k - 1, both
+keys of a bucket have their other bucket in bucket k + 1, and only bucket
+16 has a free slot. In buckets 0 and 9 the key in slot 1 leads instead into
+a closed pair of full buckets. Bucket 9 has the number of bucket 0 in the
+other way. The new key has bucket 0 in one way and the closed pair in the
+other, so its only path is the whole chain, of 16 moves, the longest that
+the interface allows. A search that took bucket 9 for bucket 0 would turn
+away from slot 0 of bucket 9 after coming through slot 0 of bucket 0, and
+refuse the insert. Each insert must end with code 0 and 16 moves, while
+slices 1 to 7 look up the chains' keys. The tables are then cleared,
+because the model cannot tell which slots a path took through buckets
+whose two keys both lead on.
+
+The swap run ends with eight rounds in which slices 1 to 7 serve and
+slice 0 does not. Each round writes two class rows of the standby copy and
+then writes ``CMD`` with a ``READ`` of the first row, again after each
+refusal. The frame rule holds the second write back, so the ``READ`` is
+taken within one APB access of that write's slot, and reads slice 0 a few
+cycles behind it. Each round starts its ``CMD`` writes one ``pclk`` cycle
+later than the round before, with ``pclk`` at 2.5 ns, so the ``READ``
+follows the write at a different distance in each round. The row read must
+hold the first write's value, which differs from the old value of the row
+that the second write changed. STATUS of the second write is not read,
+because the ``READ`` clears it as it starts.
+
 Run time
 --------
 
@@ -297,6 +330,43 @@ Check                           What it shows
                                 drawn.
 ==============================  ========================================================
 
+Mutant survivors
+----------------
+
+Sign-off's mutant check draws the same mutants in every run. Slice mutant
+109 raises the class read return of slice 0 on a class write (``~class_write``
+of ``return_class`` held at 1). The engine takes that return as the data of
+a ``READ`` that reaches slice 0 within a few cycles of the write, which the
+read-back rounds of the swap run bring about. Top mutant 17 inverts bit 4
+of the constant address in the revisit check of ``mahseer_engine_path``, so
+that its compare of entry 8 takes the way of entry 24, which does not
+exist, together with the bucket of entry 8. A walk nine moves deep then
+takes way 0 bucket b for way 1 bucket b, in one of the two ways, and the
+chains of the relocation run refuse the insert for either way.
+
+Top mutant 99 holds ``first_q`` of ``mahseer_engine`` at 0, and no input
+at the top's ports can make that visible. ``first_q`` is read only in
+``TARGET_ACT``, which ends an insert with code 3 when ``first_q`` is 1 and
+``free_q[top_slot]`` is 0. ``first_q`` is 1 there only on the first visit,
+after the search has pushed the free end of the path, and the engine makes
+that visit in one of three ways.
+
+* From ``DECIDE`` with a free slot in way 0, and from ``WALK_CHOOSE``, it
+  comes in the next cycle with ``lane_q`` unchanged. ``free_q`` still holds
+  the value from which ``push_slot`` took a free slot, so
+  ``free_q[top_slot]`` is 1.
+* From ``DECIDE`` with a free slot in way 1 only, it comes through
+  ``TARGET_READ``, which reads row ``home1_q`` of way 1 of slice 0 again.
+  The probe of the same insert read that row first, and between the two
+  reads the engine issued only the read of ``home0_q``. A row of slice 0
+  changes only with an engine write access, slice 0 is never held in reset,
+  and it takes its accesses in order, so the second read returns the same
+  row and ``free_q[top_slot]`` is 1.
+
+The condition is false whenever ``first_q`` is 1, so the mutant changes no
+output. The check guards against a writer other than the engine, which the
+interface does not have.
+
 What is not covered
 -------------------
 
@@ -313,12 +383,7 @@ What is not covered
   one-move path rather than the one that visits a bucket twice. The bench
   checks the rows for either outcome.
 * The engine's check that the free end of a path is still free cannot be
-  reached from the ports while the engine is the only writer. Its revisit
-  check against the 16th entry of a path needs a walk of 16 moves, which no
-  run builds.
-* The read return of a class write reaches only the engine, which ignores it
-  while no read is outstanding, and no command writes a class row of slice 0
-  and reads it in the slots that follow.
+  reached from the ports (see `Mutant survivors`_).
 * A reload with slice 0 serving is run only for its first 12 frames, since
   the whole reload takes 1,409 frames. Its completion is checked in the
   power run, with slice 0's lookups disabled.

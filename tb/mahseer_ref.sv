@@ -353,7 +353,8 @@ package mahseer_ref;
   endfunction
 
   // Rebuild the placement after a relocating insert. Every choice of slots along the path is tried, and
-  // the placement becomes unknown when more than one fits.
+  // the placement becomes unknown as soon as a second one fits. The choice for the last step changes
+  // fastest, because only a free slot ends a path.
   function automatic void follow_moves(int tbl, bit [151:0] key, int way, int slot, int bucket, int moves);
     int solutions = 0;
     int chosen = 0;
@@ -370,7 +371,7 @@ package mahseer_ref;
         int b = path_bucket[step];
         int s = path_slot[step];
         int other = 1 - w;
-        int t = (choice >> step) & 1;
+        int t = (choice >> (moves - 1 - step)) & 1;
         int target;
         if (!used[tbl][w][b][s]) begin
           valid = 0;
@@ -390,6 +391,8 @@ package mahseer_ref;
         solutions++;
         chosen = choice;
       end
+      if (solutions > 1)
+        break;
     end
     if (solutions != 1) begin
       placement_known[tbl] = 0;
@@ -409,7 +412,7 @@ package mahseer_ref;
           break;
         carried = evicted;
         b = bucket_of(tbl, evicted, other);
-        s = (chosen >> step) & 1;
+        s = (chosen >> (moves - 1 - step)) & 1;
         w = other;
       end
     end

@@ -765,6 +765,10 @@ module mahseer_tb;
   bit [31:0] last_result[12];
   int        command_count = 0;
 
+  // A chased command is written again while it is refused, at most this often
+  localparam int CHASE_LIMIT = 200;
+  int        chase_refusals = 0;
+
   function automatic bit [7:0] command_reach(command_t cmd);
     case (cmd.opcode)
       OP_EP_FIND, OP_CT_FIND, OP_READ:
@@ -774,6 +778,10 @@ module mahseer_tb;
       default:
         return receiving();
     endcase
+  endfunction
+
+  function automatic bit [31:0] command_word(command_t cmd);
+    return {5'h0, cmd.table_code, cmd.index, cmd.mask, 4'h0, cmd.opcode};
   endfunction
 
   function automatic string command_text(command_t cmd);
@@ -913,6 +921,8 @@ module mahseer_tb;
   // caller and the simulator does not copy them into every test.
   typedef struct {
     bit       issue;
+    bit       chase;
+    int       delay;
     command_t cmd;
   } agent_request_t;
 
@@ -943,7 +953,7 @@ module mahseer_tb;
           end
 
       // Finish the previous command
-      if (flight.valid) begin
+      if (flight.valid && !request.chase) begin
         longint started = cycle;
         do
           reg_read(REG_STATUS, data);
@@ -964,11 +974,32 @@ module mahseer_tb;
         close_command();
       end
 
-      // Start the next command
-      if (request.issue) begin
+      // Write CMD until the running command has finished and this one is taken. The new command clears
+      // STATUS as it starts, so the finished one is closed with the code of a command that completed.
+      if (request.chase) begin
+        int refusals;
+        refusals = 0;
+        repeat (request.delay)
+          @(posedge pclk);
+        forever begin
+          apb_transfer(1, REG_CMD, command_word(request.cmd), unused, error);
+          if (!error || refusals == CHASE_LIMIT)
+            break;
+          refusals++;
+        end
+        if (error)
+          fail($sformatf("%s refused %0d times", command_text(request.cmd), refusals + 1));
+        chase_refusals = refusals;
+        last_status = decode_status(32'h0);
+        if (flight.valid)
+          close_command();
         open_command(request.cmd);
-        apb_transfer(1, REG_CMD, {5'h0, request.cmd.table_code, request.cmd.index, request.cmd.mask, 4'h0,
-                                  request.cmd.opcode}, unused, error);
+      end
+
+      // Start the next command
+      if (request.issue && !request.chase) begin
+        open_command(request.cmd);
+        apb_transfer(1, REG_CMD, command_word(request.cmd), unused, error);
         if (error)
           fail($sformatf("%s refused with slverr", command_text(request.cmd)));
       end
@@ -976,10 +1007,12 @@ module mahseer_tb;
       ->agent_served_event;
     end
 
-  task automatic agent_call(bit issue, command_t cmd);
+  task automatic agent_call(bit issue, command_t cmd, bit chase = 0, int delay = 0);
     agent_request_t request;
     int ticket = agent_posted;
     request.issue = issue;
+    request.chase = chase;
+    request.delay = delay;
     request.cmd = cmd;
     agent_posted++;
     agent_queue.push_back(request);
@@ -995,6 +1028,11 @@ module mahseer_tb;
 
   task automatic command_finish();
     agent_call(0, cmd_none());
+  endtask
+
+  // Issue a command as soon as the running one has finished, starting the CMD writes after delay pclk cycles
+  task automatic command_chase(command_t cmd, int delay);
+    agent_call(1, cmd, 1, delay);
   endtask
 
   task automatic run_command(command_t cmd);
@@ -1597,6 +1635,120 @@ module mahseer_tb;
       fail($sformatf("%s reached only %0d entries", table_name(tbl), load[tbl]));
   endtask
 
+  // Chains of full buckets, each leading from a bucket of a new key to a free slot 16 moves away. Bucket k
+  // of a chain is in way first_way ^ k[0]. Both of its keys have bucket k + 1 in the other way, except in
+  // buckets 0 and 9, whose slot 1 key leads into a closed pair of full buckets instead. Bucket 9 has the
+  // number of bucket 0 in the other way, so a search that took the two for one bucket would turn away
+  // from slot 0 of bucket 9 after coming through slot 0 of bucket 0, and find no path. Bucket 16 holds
+  // one key and a spare that is deleted once the chain is built.
+  localparam bit [7:0] CLOSED_WAY0 = 8'hA0;
+  localparam bit [7:0] CLOSED_WAY1 = 8'hA1;
+  localparam int       CHAIN_MOVES = 16;
+
+  endpoint_key_t way0_keys[$];
+  endpoint_key_t way1_keys[$];
+  endpoint_key_t spare_keys[$];
+  endpoint_key_t chain_pool[$];
+  int            chain_key_count = 0;
+
+  function automatic bit [7:0] chain_bucket(bit [7:0] base, int k);
+    return k == 9 ? base : base + 8'(k);
+  endfunction
+
+  // Plan a key for a bucket, with its bucket in the other way
+  function automatic endpoint_key_t plan_key(bit way, bit [7:0] bucket, bit [7:0] other);
+    endpoint_key_t key;
+    chain_key_count++;
+    key = craft_endpoint(segments[0], {96'h1600, 16'(chain_key_count), 16'h0}, way ? other : bucket,
+                         way ? bucket : other);
+    if (way)
+      way1_keys.push_back(key);
+    else
+      way0_keys.push_back(key);
+    chain_pool.push_back(key);
+    return key;
+  endfunction
+
+  function automatic void plan_chain(bit first_way, bit [7:0] base);
+    for (int k = 0; k <= CHAIN_MOVES; k++) begin
+      bit way = first_way ^ k[0];
+      bit [7:0] bucket = chain_bucket(base, k);
+      bit [7:0] closed = way ? CLOSED_WAY0 : CLOSED_WAY1;
+      if (k == CHAIN_MOVES) begin
+        void'(plan_key(way, bucket, closed));
+        spare_keys.push_back(plan_key(way, bucket, closed));
+      end else begin
+        void'(plan_key(way, bucket, chain_bucket(base, k + 1)));
+        void'(plan_key(way, bucket, k == 0 || k == 9 ? closed : chain_bucket(base, k + 1)));
+      end
+    end
+  endfunction
+
+  // Insert a key whose other bucket is in the closed pair. It must take the whole chain.
+  task automatic insert_through_chain(bit first_way, bit [7:0] base);
+    endpoint_key_t key = first_way ? craft_endpoint(segments[0], 128'h1700 << 96, CLOSED_WAY0, base) :
+                                     craft_endpoint(segments[0], 128'h1701 << 96, base, CLOSED_WAY1);
+    note($sformatf("insert into a full chain from way %0d bucket 0x%02h", first_way, base));
+    ep_command(OP_EP_INSERT, key, 16'(16'h1700 + first_way));
+    command_finish();
+    note($sformatf("chain from way %0d: %s", first_way, status_text(last_status)));
+    if (last_status.code != CODE_DONE || last_status.moves != CHAIN_MOVES)
+      fail($sformatf("insert into the chain from way %0d ended with code %0d after %0d moves, expected %0d moves",
+                     first_way, last_status.code, last_status.moves, CHAIN_MOVES));
+  endtask
+
+  task automatic long_paths();
+    int group = 16'h1600;
+    int way;
+    int slot;
+    int bucket;
+    note("two chains whose only free slot is 16 moves away");
+    fast_registers(1);
+
+    // Plan the closed pair and both chains
+    for (int i = 0; i < 2; i++) begin
+      void'(plan_key(0, CLOSED_WAY0, CLOSED_WAY1));
+      void'(plan_key(1, CLOSED_WAY1, CLOSED_WAY0));
+    end
+    plan_chain(0, 8'h60);
+    plan_chain(1, 8'h80);
+
+    // Fill way 0 first, so that every later key finds its way 0 bucket full
+    foreach (way0_keys[i])
+      ep_command(OP_EP_INSERT, way0_keys[i], 16'(group++));
+    foreach (way1_keys[i])
+      ep_command(OP_EP_INSERT, way1_keys[i], 16'(group++));
+    foreach (spare_keys[i])
+      ep_command(OP_EP_DELETE, spare_keys[i], 16'h0);
+    command_finish();
+    foreach (way0_keys[i])
+      if (present(ENDPOINT, way0_keys[i]) && (!locate(ENDPOINT, way0_keys[i], way, slot, bucket) || way != 0))
+        fail($sformatf("chain key 0x%038h is not in way 0", way0_keys[i]));
+    foreach (way1_keys[i])
+      if (present(ENDPOINT, way1_keys[i]) && (!locate(ENDPOINT, way1_keys[i], way, slot, bucket) || way != 1))
+        fail($sformatf("chain key 0x%038h is not in way 1", way1_keys[i]));
+    fast_registers(0);
+
+    // Insert through both chains with lookups of their keys
+    recipes.delete();
+    for (int i = 0; i < 64; i++)
+      add_recipe(chain_pool[$urandom_range(chain_pool.size() - 1)],
+                 chain_pool[$urandom_range(chain_pool.size() - 1)]);
+    recipe_percent = 100;
+    feed_slices(8'hFE);
+    set_lookup_en(8'hFE);
+    wait_streams(8'hFE);
+    insert_through_chain(0, 8'h60);
+    insert_through_chain(1, 8'h80);
+    set_lookup_en(8'h00);
+    for (int s = 0; s < SLICES; s++)
+      feed[s] = 0;
+
+    // Clear, because the model cannot follow a path of 16 moves through buckets whose slots both lead on
+    fast_registers(1);
+    clear_tables();
+  endtask
+
   task automatic test_relocation();
     int endpoint_failure;
     int contract_failure;
@@ -1621,6 +1773,7 @@ module mahseer_tb;
     set_lookup_en(8'h00);
     for (int s = 0; s < SLICES; s++)
       feed[s] = 0;
+    long_paths();
 
     // Fill both tables
     note("fill with lookups disabled");
@@ -1955,7 +2108,39 @@ module mahseer_tb;
     end
     run_command(make_command(OP_READ, operand_state, 8'h0, 8'h0, TABLE_LIVE));
     reg_expect(REG_LIVE_COPY, {31'h0, live}, "LIVE_COPY");
+    class_write_chase();
     finish_test();
+  endtask
+
+  // Read class rows back right behind class writes. Slices 1 to 7 serve and slice 0 does not, so the
+  // frame rule holds back the second write of each round, while a READ of slice 0 is not paced. The READ
+  // is written while that write waits and is refused until the write has taken its slot, so its own slot
+  // follows within one APB access. Each round starts the READ one pclk cycle later than the round before,
+  // to move its slot against the write's. It reads the row of the round's first write, whose value
+  // differs from the old value of the row that the second write changes.
+  localparam int CHASE_ROUNDS = 8;
+
+  task automatic class_write_chase();
+    note("class writes, each followed at once by a READ of a class row");
+    set_lookup_en(8'hFE);
+    fast_registers(1);
+    for (int round = 0; round < CHASE_ROUNDS; round++) begin
+      bit [6:0] first_row = 7'(100 + 2 * round);
+      bit [6:0] second_row = 7'(101 + 2 * round);
+      bit [31:0] value;
+      longint write_slot;
+      do
+        value = $urandom;
+      while (value == classes[!live][second_row]);
+      range_command(OP_CLASS_WRITE, first_row, word_operand(value));
+      range_command(OP_CLASS_WRITE, second_row, word_operand(~value));
+      command_chase(make_command(OP_READ, operand_state, 8'h0, {!live, first_row}, TABLE_CLASSES), round);
+      write_slot = gap_log[1].size() > 0 ? gap_log[1][gap_log[1].size() - 1] : -1;
+      note($sformatf("round %0d: READ taken after %0d refusals, %0d cycles after slice 1 lost the write's slot",
+                     round, chase_refusals, cycle - write_slot));
+      command_finish();
+    end
+    fast_registers(0);
   endtask
 
   task automatic test_reload();

@@ -993,6 +993,68 @@ module engine_tb;
     $display("no path: table full after %0d reads in %0d cycles, nothing written", reads, cycles);
   endtask
 
+  // A chain of full buckets whose only free slot is 16 moves from the new
+  // key. Bucket k of the chain is in way first_way ^ k[0], and both of its
+  // keys lead to bucket k + 1, except in buckets 0 and 9, whose slot 1 key
+  // leads into a closed pair. Bucket 9 has the number of bucket 0 in the
+  // other way, so a search that took the two for one bucket would turn from
+  // slot 0 of bucket 9 after slot 0 of bucket 0, and find no path.
+  task automatic test_long_path();
+    logic [151:0] key;
+    logic [7:0] buckets [17];
+    logic way;
+    logic [7:0] closed;
+    logic [7:0] other;
+    int total_reads;
+    total_reads = 0;
+    for (int k = 0; k < 17; k++) begin
+      buckets[k] = k == 9 ? 8'h60 : 8'(8'h60 + k);
+    end
+    for (int first_way = 0; first_way < 2; first_way++) begin
+      ep_empty();
+      for (int slot = 0; slot < 2; slot++) begin
+        ep_place(1'b0, 8'hA0, 1'(slot), ep_key_for(8'hA0, 8'hA1), 16'h0500);
+        ep_place(1'b1, 8'hA1, 1'(slot), ep_key_for(8'hA0, 8'hA1), 16'h0501);
+      end
+      for (int k = 0; k < 17; k++) begin
+        way = 1'(first_way) ^ 1'(k);
+        closed = way ? 8'hA0 : 8'hA1;
+        for (int slot = 0; slot < 2; slot++) begin
+          if (k == 16 && slot == 1) begin
+            continue;
+          end
+          if (k == 16 || (slot == 1 && (k == 0 || k == 9))) begin
+            other = closed;
+          end else begin
+            other = buckets[k + 1];
+          end
+          key = way ? ep_key_for(other, buckets[k]) : ep_key_for(buckets[k], other);
+          ep_place(way, buckets[k], 1'(slot), key, 16'(16'h0600 + 2 * k + slot));
+        end
+      end
+      key = first_way == 1 ? ep_key_for(8'hA0, 8'h60) : ep_key_for(8'h60, 8'hA1);
+      check_kind = KIND_ENDPOINT;
+      ep_command(CMD_EP_INSERT, key, 16'h06FF);
+      check_kind = KIND_NONE;
+      total_reads += reads;
+      if (status_code != CODE_DONE || status_moves != 16 || writes != 17) begin
+        fail($sformatf("long path from way %0d: code %0d, %0d moves and %0d writes, expected 0, 16 and 17", first_way, status_code, status_moves, writes));
+        continue;
+      end
+      expect_ep_place("long path", key, 16'h06FF);
+      ep_expected[key] = 16'h06FF;
+      if (missing_keys(KIND_ENDPOINT) != 0) begin
+        fail("long path lost a key");
+      end
+      foreach (ep_expected[expected_key]) begin
+        if (ep_copies(0, expected_key) != 1) begin
+          fail("long path left a key twice");
+        end
+      end
+    end
+    $display("long path: a path of 16 moves from each way, %0d reads in all", total_reads);
+  endtask
+
   // range writes to the standby copy, copy swap and read-back
   task automatic test_range();
     logic [255:0] row;
@@ -1194,6 +1256,7 @@ module engine_tb;
     test_bucket_twice();
     test_path_lost();
     test_no_path();
+    test_long_path();
     test_reset();
 
     if (errors != 0) begin
