@@ -267,7 +267,9 @@ later than the round before, with ``pclk`` at 2.5 ns, so the ``READ``
 follows the write at a different distance in each round. The row read must
 hold the first write's value, which differs from the old value of the row
 that the second write changed. STATUS of the second write is not read,
-because the ``READ`` clears it as it starts.
+because the ``READ`` clears it as it starts. In the run of `Run time`_ the
+accepted ``CMD`` write ended 10 to 27 cycles after slice 1 lost the write's
+slot.
 
 Run time
 --------
@@ -275,31 +277,35 @@ Run time
 Together the runs must finish within 40 s. The design simulates at about
 10,000 to 20,000 ``clk`` cycles a second, so the bench has about 400,000
 cycles in all, and most of them go to the register path and to the engine.
-The relocation run spends about 185,000 cycles on its 1,740 inserts, and the
-power run 44,000 cycles on its two reloads of 1,409 rows. The table gives
-simulated time, which does not change from machine to machine, and the wall
-time in sign-off's bench check of the top (``signoff run
-signoff/mahseer.toml --only design,bench``) on a shared machine. The slice's
-bench check of the same bench took 29.2 s. The first eleven runs alone took
-33.4 s on a more heavily loaded machine, and about 40 s when it was fully
-loaded.
+The relocation run spends about 190,000 cycles on its 1,740 fill inserts
+and 21,000 on its two chains, and the power run 44,000 cycles on its two
+reloads of 1,409 rows. The table gives simulated time, which does not
+change from machine to machine, and the wall time in sign-off's bench check
+of the top (``signoff run signoff/mahseer.toml --only
+lock,design,bench,mutants``) on a shared machine. The slice's bench check of
+the same bench took 31.8 s there. Before the chains and the read-back rounds
+were added, the bench took 24.5 s at the top and 29.2 s at the slice on a
+lightly loaded machine. Run alone, one after the other on one machine, the
+relocation run now takes 0.7 to 1.6 s longer than before and the swap run
+0.3 s longer. The first eleven runs alone took 33.4 s on a more heavily
+loaded machine, and about 40 s when it was fully loaded.
 
 ===========  ==============  ===========
 Run          Simulated (us)  Wall (s)
 ===========  ==============  ===========
-workload     15              1.3
-reset_clk    21              1.4
-reset_bus    6               0.4
-reset_apb    7               1.0
-relocation   184             10.5
-swap         11              1.1
+workload     15              1.5
+reset_clk    21              1.6
+reset_bus    6               0.5
+reset_apb    7               0.7
+relocation   193             17.6
+swap         15              1.6
 reload       10              1.0
-power        55              3.4
+power        55              4.4
 power_loss   7               0.5
-apb_errors   9               0.6
-replace      8               0.9
-model_cases  30              2.3
-total        363             24.5
+apb_errors   9               0.7
+replace      8               0.8
+model_cases  30              3.0
+total        372             33.7
 ===========  ==============  ===========
 
 Checks beyond the bench
@@ -326,30 +332,65 @@ Check                           What it shows
                                 SS and FF.
 ``make check-routed``           Every output of slices 4 to 7 is clamped in always-on
                                 logic, the SLVT share is at most 25%, the slice's
-                                utilization is near 53%, and each rail's drop is
-                                drawn.
+                                utilization is 53% within -0.7 and +1.5 points, each
+                                rail's drop is drawn, and the top's drop at each slice
+                                plus the slice's own, at 1.25 times peak, is at most
+                                3% on every rail (``make chip-drop``).
+``make check-frozen-bad``       Each floorplan stops when its derivation would give an
+                                outline other than the frozen one.
 ==============================  ========================================================
+
+DRC draws
+---------
+
+Sign-off's DRC runs the kit's deck on a draw of about a fifth of each
+level's 10 um windows, and ``--seed`` draws others. The slice is placed
+eight times, so a marker in a window that no draw covers would stand eight
+times in the chip. Further draws were run with ``signoff run --only drc
+--seed N``, each into a folder of its own, on layouts whose DEF equals that
+of the release run (same sum). ``scripts/drc_windows.py`` counts the
+windows that a set of runs covered.
+
+=======  =====================  ===============  ==================================
+Level    Draws                  Windows          Result
+=======  =====================  ===============  ==================================
+slice    default, seeds 2 to 9  191 of 342       no marker beyond the stock classes
+                                (55.8%)          in any draw
+top      default, seed 2        1,067 of 3,256   no marker beyond the stock classes
+                                (32.8%)
+=======  =====================  ===============  ==================================
+
+The draws overlap, so four more draws of the slice brought its coverage
+from 69 to 159 windows, and four after those only to 191. The rest of each
+die was not checked by the deck. The slice's fakeram macros have no
+layout, so no draw sees inside them.
 
 Mutant survivors
 ----------------
 
-Sign-off's mutant check draws the same mutants in every run. Slice mutant
-109 raises the class read return of slice 0 on a class write (``~class_write``
-of ``return_class`` held at 1). The engine takes that return as the data of
-a ``READ`` that reaches slice 0 within a few cycles of the write, which the
-read-back rounds of the swap run bring about. Top mutant 17 inverts bit 4
-of the constant address in the revisit check of ``mahseer_engine_path``, so
-that its compare of entry 8 takes the way of entry 24, which does not
-exist, together with the bucket of entry 8. A walk nine moves deep then
-takes way 0 bucket b for way 1 bucket b, in one of the two ways, and the
-chains of the relocation run refuse the insert for either way.
+Sign-off's mutant check draws the same mutants in every run, and three of
+them survived the bench of the RTL freeze. Slice mutant 109 holds the
+``~class_write`` term of ``return_class`` in ``mahseer_update_unit`` at 1,
+so that slice 0 returns a read on a class write. The engine takes that
+return as the data of a ``READ`` that reaches slice 0 a few cycles after
+the write, which the read-back rounds of the swap run bring about. The
+slice's sign-off runs the top's bench with the slice as ``dut.u_slice0``,
+so these rounds reach the slice's read port through the engine. Top mutant
+17 inverts bit 4 of a constant address in the revisit check of
+``mahseer_engine_path``. Its compare of path entry 8 then takes the way of
+entry 24, which does not exist, with the bucket of entry 8. At the tenth
+bucket of a walk the check takes bucket b of one way for bucket b of the
+other, in one direction or the other depending on what the missing entry
+reads as, and one of the two chains of the relocation run is refused in
+either case. Both are now caught.
 
 Top mutant 99 holds ``first_q`` of ``mahseer_engine`` at 0, and no input
 at the top's ports can make that visible. ``first_q`` is read only in
 ``TARGET_ACT``, which ends an insert with code 3 when ``first_q`` is 1 and
-``free_q[top_slot]`` is 0. ``first_q`` is 1 there only on the first visit,
-after the search has pushed the free end of the path, and the engine makes
-that visit in one of three ways.
+``free_q[top_slot]`` is 0. ``first_q`` is 1 there only on the first visit
+of an insert, after ``DECIDE`` or ``WALK_CHOOSE`` has pushed the free end
+of the path, and ``MOVE_WRITE`` clears it before any later visit. The engine
+reaches the first visit from three states.
 
 * From ``DECIDE`` with a free slot in way 0, and from ``WALK_CHOOSE``, it
   comes in the next cycle with ``lane_q`` unchanged. ``free_q`` still holds
@@ -359,9 +400,9 @@ that visit in one of three ways.
   ``TARGET_READ``, which reads row ``home1_q`` of way 1 of slice 0 again.
   The probe of the same insert read that row first, and between the two
   reads the engine issued only the read of ``home0_q``. A row of slice 0
-  changes only with an engine write access, slice 0 is never held in reset,
-  and it takes its accesses in order, so the second read returns the same
-  row and ``free_q[top_slot]`` is 1.
+  changes only with a write access of the engine, and slice 0 takes its
+  accesses in order, so the second read returns the same row and
+  ``free_q[top_slot]`` is 1.
 
 The condition is false whenever ``first_q`` is 1, so the mutant changes no
 output. The check guards against a writer other than the engine, which the

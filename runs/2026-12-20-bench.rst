@@ -67,4 +67,54 @@ These survivors pass the bars but still want a better test:
 * top 25: a bit of a level-two boundary of slice 1 stuck at 1;
 * top 99: ``first_q`` of the engine stuck at 0.
 
+Survivors answered after the RTL freeze
+---------------------------------------
+
+Three of the survivors were answered later with the RTL left as frozen.
+The relocation run now builds two chains whose only path has 16 moves, one
+from each way, the swap run ends with eight class writes each followed at
+once by a ``READ``, and the engine's unit bench runs the same chains.
+Sign-off drew the same mutants (``signoff run signoff/slice.toml`` and
+``signoff run signoff/mahseer.toml``, each with ``--only
+lock,design,bench,mutants -j 4``). The figures before are those of the
+whole sign-off runs of run 2026-12-20-top-signoff. Both sets of bench times
+were taken on a shared machine.
+
+============================  ===============  ===============
+Figure                        Before           After
+============================  ===============  ===============
+slice mutants, all modules    30 of 30         30 of 30
+slice mutants, control        19 of 20         20 of 20
+top mutants, all modules      29 of 30         30 of 30
+top mutants, control          19 of 20         19 of 20
+RTL simulation time, slice    31.6 s           31.8 s
+RTL simulation time, top      34.0 s           33.7 s
+============================  ===============  ===============
+
+* Slice 109 is caught by ``test=swap``. In two of the eight rounds the
+  ``READ`` was still waiting for its row when the write's return arrived,
+  and it gave the old value of the row that the write changed:
+
+  .. code-block:: text
+
+     BENCH FAIL: READ of table 5 index 106 gave 0x...0b0b0b0b, expected
+     0x...2c42cd6c (cycle 15494)
+
+* Top 17 is caught by ``test=relocation``. The check of path entry 8 reads
+  the way of entry 24, which does not exist, so the mutant acts at the
+  tenth bucket of a walk and not only on a path of 16 moves. Built from a
+  copy of the RTL with that way read as 0, the bench refused the chain from
+  way 1, and with it read as 1, the chain from way 0. The unit bench did
+  the same:
+
+  .. code-block:: text
+
+     BENCH FAIL: insert into the chain from way 1 ended with code 1 after 0
+     moves, expected 16 moves (cycle 46176)
+
+* Top 99 still survives. No input at the top's ports can make ``first_q``
+  matter, as Mahseer-GPL verification, section "Mutant survivors", shows.
+  The copy of the RTL with ``first_q`` held at 0 passed all 12 runs and the
+  unit bench.
+
 Not run here: coverage, gate-level simulation and the power workload.
