@@ -11,20 +11,24 @@ chip's integrator, how to place the block, clock it, reset it, power it and
 test it, and which files you receive. What the ports and registers do is
 specified in Mahseer-GPL interface.
 
-Every figure below names the run it comes from. The runs are these.
+Every figure below names the run it comes from. The runs are these, and
+all were made by one ``make signoff`` from a clean checkout of commit
+94a94cd into an empty build folder (runs record 2026-12-20-release).
 
 ============  ===============================================================
 Run           What it is
 ============  ===============================================================
-sign-off      the whole sign-off runs, both SIGNOFF PASS, of the slice at
-              commit 3e7adbd and of the top at fe2e6b6
-              (``build/signoff/*.full``, runs record 2026-12-20-top-signoff)
-build         the layout that those runs read, made from empty at commit
-              3e7adbd, whose layout inputs are unchanged at bc69198
-              (``build/slice``, ``build/mahseer`` with their ``logs``)
-flat timing   ``make flat-timing`` on that build at commit 7774795
+sign-off      the whole sign-off runs of the slice and the top with the
+              release bars, both SIGNOFF PASS (``build/signoff/*.full``)
+build         the layout that those runs read (``build/slice``,
+              ``build/mahseer`` with their ``logs``)
+flat timing   ``make flat-timing`` on that build
 scan shift    ``make slice-scan-shift mahseer-scan-shift`` on that build
 ============  ===============================================================
+
+The layouts are those of the earlier sign-off runs of runs record
+2026-12-20-top-signoff, equal to them in every DEF and netlist, so the
+figures of both agree.
 
 Outline and layers
 ------------------
@@ -352,8 +356,9 @@ The SRAMs are fakeram macros, which makes several results estimates.
   rail by rail (see `Power`_). Both levels take their supply pins as ideal
   sources, so the drop of your package, bumps and grid comes on top.
 * The SRAMs are empty cells in both GDS files, so DRC and LVS saw no
-  memory layout. DRC ran on a fifth of the 10 um windows at each level
-  (652 of 3,256 at the top).
+  memory layout. DRC ran on the windows that sign-off's draws chose, 191 of
+  the slice's 342 windows and 1,067 of the top's 3,256 (Mahseer-GPL
+  verification, section "DRC draws").
 * The scan shift ran without timing and with SRAM stubs, and the
   four-state power-off run forced only the east slices' outputs and SRAMs
   unknown, not their flops.

@@ -100,6 +100,26 @@ means that the run did not reach the stage that gives the figure.
      - 0
      - 29,930 cells, 79.8%
      - 3e7adbd
+   * - 2026-12-20-release
+     - slice
+     - clean make signoff, release bars, SIGNOFF PASS
+     - clk +74.3
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 16,616 cells, 54.2%
+     - 94a94cd
+   * - 2026-12-20-release
+     - top
+     - clean make signoff, release bars, SIGNOFF PASS
+     - clk +60.2 (extracted)
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 29,930 cells, 79.8%
+     - 94a94cd
 
 Overflow is that of the global route estimate at the end of placement. The
 top's estimate needed nine rounds to clear 577 overflowing edges, all at the
