@@ -144,9 +144,9 @@ check-handoff-bad:
 	$(call handoff_bad,a package folder with a file that the list lacks, \
 	  $(call handoff_pack,slice,mahseer_slice,func shift) pack $(HANDOFF_CASES)/stray, \
 	  $(HANDOFF_CASES)/stray.log,holds files that are not listed: reports/left_over.log)
-	@sed '/^create_clock/a set outside [at_mean_arrival clk]' $(HANDOFF_GOOD_SDC) > $(HANDOFF_CASES)/helper.sdc
+	@sed '/^create_clock/a set outside [at_mean_arrival clk]' $(HANDOFF_GOOD_SDC) > $(HANDOFF_CASES)/procedure.sdc
 	$(call handoff_bad,constraints that call at_mean_arrival, \
-	  SDC_FILE=$(HANDOFF_CASES)/helper.sdc $(HANDOFF_READ_BACK), $(HANDOFF_CASES)/helper.log, \
+	  SDC_FILE=$(HANDOFF_CASES)/procedure.sdc $(HANDOFF_READ_BACK), $(HANDOFF_CASES)/procedure.log, \
 	  unknown command at line .*: at_mean_arrival)
 	@sed '1i # budgets from /opt/signoff/sdc.tcl' $(HANDOFF_GOOD_SDC) > $(HANDOFF_CASES)/signoff_path.sdc
 	$(call handoff_bad,constraints that name /opt/signoff, \

@@ -104,7 +104,7 @@ Hand-off
 ``make handoff`` wrote ``build/handoff/slice`` (19 files) and
 ``build/handoff/mahseer`` (29 files), each listed in its ``MANIFEST.csv``
 with commit 94a94cd. Every SDC read back in a plain timer without the
-sign-off helpers, and the clamp check of the hand-off netlist passed
+sign-off procedures, and the clamp check of the hand-off netlist passed
 (260 outputs). ``check-handoff-bad`` gave 9 passed, 0 failed.
 
 Durations

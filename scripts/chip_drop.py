@@ -2,13 +2,12 @@
 
 import argparse
 import json
-import math
 import pathlib
 import re
 import sys
 import tomllib
 
-from ir_maps import HEADER, SUPPLY_LINE
+from ir_maps import SUPPLY_LINE, InputError, read_pins
 
 POWER_LINE = re.compile(r"^Total power\s*:\s*(\S+)\s*W\s*$")
 SETTING_LINE = r"^set {name} (?:{{(.*)}}|(\S+))\s*$"
@@ -28,11 +27,15 @@ def fail(message):
     sys.exit(1)
 
 
-def read_log(path):
+def read_text(path):
     if not path.is_file():
         fail(f"{path} is missing")
+    return path.read_text()
+
+
+def read_log(path):
     supply = power = None
-    for line in path.read_text().splitlines():
+    for line in read_text(path).splitlines():
         supply_match = SUPPLY_LINE.match(line.strip())
         power_match = POWER_LINE.match(line.strip())
         try:
@@ -48,27 +51,10 @@ def read_log(path):
 
 
 def read_voltages(path):
-    if not path.is_file():
-        fail(f"{path} is missing")
-    pins = []
-    with path.open() as voltages:
-        header = voltages.readline().rstrip("\n").split(",")
-        if header != HEADER:
-            fail(f"{path} starts with {','.join(header)}, not {','.join(HEADER)}")
-        for number, line in enumerate(voltages, start=2):
-            fields = line.rstrip("\n").split(",")
-            try:
-                if len(fields) != len(HEADER) or not fields[0]:
-                    raise ValueError
-                x, y, volts = (float(field) for field in fields[3:6])
-                if not all(math.isfinite(value) for value in (x, y, volts)):
-                    raise ValueError
-            except ValueError:
-                fail(f"{path} line {number} is not understood: {line.strip()[:80]}")
-            pins.append((fields[0], x, y, volts))
-    if not pins:
-        fail(f"{path} holds no pins")
-    return pins
+    try:
+        return read_pins(path)
+    except InputError as error:
+        fail(str(error))
 
 
 def read_rail(folder, rail):
@@ -80,9 +66,7 @@ def read_rail(folder, rail):
 
 
 def read_setting(path, name):
-    if not path.is_file():
-        fail(f"{path} is missing")
-    match = re.search(SETTING_LINE.format(name=name), path.read_text(), re.MULTILINE)
+    match = re.search(SETTING_LINE.format(name=name), read_text(path), re.MULTILINE)
     values = (match.group(1) or match.group(2) or "").split() if match else []
     if not values:
         fail(f"no {name} in {path}")
@@ -90,10 +74,8 @@ def read_setting(path, name):
 
 
 def read_domains(path):
-    if not path.is_file():
-        fail(f"{path} is missing")
     domains = {}
-    for line in path.read_text().splitlines():
+    for line in read_text(path).splitlines():
         match = DOMAIN_LINE.match(line.strip())
         if match:
             domains[match.group(1)] = match.group(2).split()
@@ -103,10 +85,8 @@ def read_domains(path):
 
 
 def read_power(path):
-    if not path.is_file():
-        fail(f"{path} is missing")
     try:
-        power = json.loads(path.read_text())["checks"]["power"]
+        power = json.loads(read_text(path))["checks"]["power"]
         total = power["figures"]["power_mw"]["value"]
         text = next(item["text"] for item in power["items"] if item["name"] == "total")
         status = power["status"]

@@ -21,9 +21,9 @@ close $channel
 if {[string first /opt/signoff $text] >= 0} {
   fail "$sdc names a file under /opt/signoff"
 }
-foreach helper {at_mean_arrival mean_clock_arrival} {
-  if {[info commands $helper] ne ""} {
-    fail "this session has the sign-off procedure $helper, so it is no plain timer"
+foreach procedure {at_mean_arrival mean_clock_arrival} {
+  if {[info commands $procedure] ne ""} {
+    fail "this session has the sign-off procedure $procedure, so it is no plain timer"
   }
 }
 

@@ -32,28 +32,41 @@ def read_supply(log):
     fail(f"no supply voltage in {log}")
 
 
-def read_voltages(path):
+class InputError(Exception):
+    pass
+
+
+# Read each pin's instance, place and voltage from a rail's voltage file
+def read_pins(path):
     if not path.is_file():
-        fail(f"{path} is missing")
-    points = []
+        raise InputError(f"{path} is missing")
+    pins = []
     with path.open() as csv:
         header = csv.readline().rstrip("\n").split(",")
         if header != HEADER:
-            fail(f"{path} starts with {','.join(header)}, not {','.join(HEADER)}")
+            raise InputError(f"{path} starts with {','.join(header)}, not {','.join(HEADER)}")
         for number, line in enumerate(csv, start=2):
             fields = line.rstrip("\n").split(",")
             try:
-                if len(fields) != len(HEADER):
+                if len(fields) != len(HEADER) or not fields[0]:
                     raise ValueError
                 x, y, volts = (float(field) for field in fields[3:6])
                 if not all(math.isfinite(value) for value in (x, y, volts)):
                     raise ValueError
             except ValueError:
-                fail(f"{path} line {number} is not understood: {line.strip()[:80]}")
-            points.append((x, y, volts))
-    if not points:
-        fail(f"{path} holds no pins")
-    return numpy.array(points)
+                raise InputError(f"{path} line {number} is not understood: {line.strip()[:80]}")
+            pins.append((fields[0], x, y, volts))
+    if not pins:
+        raise InputError(f"{path} holds no pins")
+    return pins
+
+
+def read_voltages(path):
+    try:
+        pins = read_pins(path)
+    except InputError as error:
+        fail(str(error))
+    return numpy.array([pin[1:] for pin in pins])
 
 
 def draw(name, level, points, supply, nominal, limit, image, width=900, area=None, smallest_bin=SMALLEST_BIN):

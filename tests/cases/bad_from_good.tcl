@@ -81,6 +81,29 @@ if {$kind in {slice_node_low slice_node_missing}} {
   exit 0
 }
 
+# Drop the DEF rows above a share of the rows' span, and count them
+proc drop_rows {text share} {
+  set heights {}
+  foreach {line y} [regexp -all -inline -line {^ROW \S+ \S+ \S+ (\S+) .*$} $text] {
+    lappend heights $y
+  }
+  if {[llength $heights] == 0} {
+    return [list $text 0]
+  }
+  set bottom [tcl::mathfunc::min {*}$heights]
+  set limit [expr {$bottom + $share * ([tcl::mathfunc::max {*}$heights] - $bottom)}]
+  set kept {}
+  set dropped 0
+  foreach line [split $text \n] {
+    if {[regexp {^ROW \S+ \S+ \S+ (\S+) } $line -> y] && $y > $limit} {
+      incr dropped
+      continue
+    }
+    lappend kept $line
+  }
+  return [list [join $kept \n] $dropped]
+}
+
 set channel [open $input]
 set text [read $channel]
 close $channel
@@ -106,42 +129,11 @@ switch -- $kind {
   }
   rows {
     # Drop the upper half of the rows, so that the core is half as tall
-    set heights {}
-    foreach {line y} [regexp -all -inline -line {^ROW \S+ \S+ \S+ (\S+) .*$} $text] {
-      lappend heights $y
-    }
-    if {[llength $heights] > 0} {
-      set middle [expr {([tcl::mathfunc::min {*}$heights] + [tcl::mathfunc::max {*}$heights]) / 2}]
-      set kept {}
-      foreach line [split $text \n] {
-        if {[regexp {^ROW \S+ \S+ \S+ (\S+) } $line -> y] && $y > $middle} {
-          incr changes
-          continue
-        }
-        lappend kept $line
-      }
-      set text [join $kept \n]
-    }
+    lassign [drop_rows $text 0.5] text changes
   }
   short_core {
     # Drop the rows of the core's top 4%, as in a core sized for about 56%
-    set heights {}
-    foreach {line y} [regexp -all -inline -line {^ROW \S+ \S+ \S+ (\S+) .*$} $text] {
-      lappend heights $y
-    }
-    if {[llength $heights] > 0} {
-      set bottom [tcl::mathfunc::min {*}$heights]
-      set limit [expr {$bottom + 0.96 * ([tcl::mathfunc::max {*}$heights] - $bottom)}]
-      set kept {}
-      foreach line [split $text \n] {
-        if {[regexp {^ROW \S+ \S+ \S+ (\S+) } $line -> y] && $y > $limit} {
-          incr changes
-          continue
-        }
-        lappend kept $line
-      }
-      set text [join $kept \n]
-    }
+    lassign [drop_rows $text 0.96] text changes
   }
   turned_slice {
     # Place east slice u_slice5 unmirrored
