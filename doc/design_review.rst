@@ -212,7 +212,8 @@ Release 1.1 clocking and hold
        lost 17 ps of hold slack at SS and ended at -1.9 ps at FF.
      - The plan now says that the top pads these inputs by about a tenth of
        the clock latency at the slice pin, and the run record counts those
-       buffers (2,161 at the top in the build of commit 50c6140).
+       buffers (2,161 at the top in the build of commit 50c6140 and in
+       release 1.1, whose layouts are the same).
      - ``make flat-timing`` (slice inputs at least +17.4 ps of hold at FF in
        the build of commit 50c6140) and ``make hold-buffers``
    * - C2

@@ -12,27 +12,25 @@ test it, and which files you receive. What the ports and registers do is
 specified in Mahseer-GPL interface.
 
 Every figure below names the run it comes from. This guide describes
-commit 50c6140, which is to become release 1.1, and its runs are these
-(runs record 2026-12-21-hold-recovery). Release 1.0's figures stand in its
-own guide at tag ``v1.0``.
+release 1.1 (tag ``v1.1``, built and signed off at commit fec9bda), and
+its runs are these (runs record 2026-12-21-release-1.1). Release 1.0's
+figures stand in its own guide at tag ``v1.0``.
 
 ============  ===============================================================
 Run           What it is
 ============  ===============================================================
-sign-off      the slice's whole sign-off run with the release bars, SIGNOFF
-              PASS, from one clean ``make signoff`` of commit 303e0e2, whose
-              slice equals 50c6140's; the top's sign-off run on a trial
-              build of 50c6140 (``build/signoff/*.full``)
-build         the trial build of 50c6140 that those runs read
-              (``build/slice``, ``build/mahseer`` with their ``logs``)
-flat timing   ``make flat-timing`` on that build
+sign-off      the whole sign-off run of each level with the release bars,
+              SIGNOFF PASS, from one clean ``make signoff`` of commit
+              fec9bda (``build/signoff/*.full``)
+build         the build of that run (``build/slice``, ``build/mahseer``
+              with their ``logs``)
+flat timing   ``make flat-timing`` in that run
 ============  ===============================================================
 
 Release 1.1 keeps the RTL, the outlines and the pins of release 1.0, and
 moves the clock trees, the hold repair and the slice's inner-edge budgets.
 Its clock insertion delays are longer, and the figures of power and drop
-differ slightly. Release 1.1 waits for one clean ``make signoff`` of commit
-50c6140.
+differ slightly.
 
 Outline and layers
 ------------------
@@ -250,8 +248,7 @@ VSS       everything, shared in metal         63     1.60%       0.41%         2
 ========  ==================================  =====  ==========  ============  =====
 
 The drops are static, at the workload's peak, and all are estimates
-(sign-off; the slice's from the clean run, the top's from the trial
-build). A slice's drop adds to the top's on the rail of its own pins.
+(sign-off). A slice's drop adds to the top's on the rail of its own pins.
 Sign-off holds the top to 1.9% and the slice to 0.5%, and
 ``make chip-drop`` adds the two at each slice and scales the sum to 1.25
 times peak power against the specification's 3%: VDD 2.41%, VDD_SW 2.47%

@@ -687,7 +687,8 @@ pins, which the builder builds as skew, keeps the one that leaves the
 slices closest together and none behind the top's registers at FF, and
 gives each slice still ahead of them one delay buffer in front of its
 clock pin. The stage stops when a slice's registers end more than 8 ps
-from the top's at FF. In the build of commit 50c6140 the clock stage
+from the top's at FF. In release 1.1 (release run 2026-12-21-release-1.1,
+whose layouts equal those of the build of commit 50c6140) the clock stage
 leaves the slices within 1.3 ps of the top's registers at FF and 4.8 to
 13.1 ps behind them at SS (C3). The cost is a longer tree: the top's
 registers see ``clk`` 627 ps after the pin at SS, against 481 ps in
@@ -734,7 +735,8 @@ its own paths to it with hold repair, which uses the kit's HB delay cells.
   The derates on the top's branch to a slice can take about 5 ps more, and
   the 8 ps is judged at the clock stage, before routing (C2). Flat timing
   proves the budget in every mode at SS and FF, and in the build of
-  commit 50c6140 these paths keep at least 43.6 ps of hold at FF.
+  commit 50c6140, whose layouts equal release 1.1's, these paths keep at
+  least 43.6 ps of hold at FF.
 * The scan pins keep a minimum of 0, since the tester drives them.
 
 Power and IR drop

@@ -355,10 +355,10 @@ times in the chip. Further draws were run with ``signoff run --only drc
 --seed N``, each into a folder of its own, on layouts whose DEF equals that
 of the release run of 1.0 (same sum). ``scripts/drc_windows.py`` counts
 the windows that a set of runs covered. The work of release 1.1 changed the
-layouts. On the slice of the clean run of commit 303e0e2 the default draw
-and seeds 2 and 3 covered 132 of 342 windows with no marker beyond the
-stock classes; the top's default draw on the trial build of commit 50c6140
-covered 652 of 3,256.
+layouts. On release 1.1's slice layout (the clean run of commit 303e0e2
+and the release run of fec9bda, same DEF) the default draw and seeds 2
+and 3 covered 132 of 342 windows with no marker beyond the stock classes;
+the top's default draw in the release run covered 652 of 3,256.
 
 =======  =====================  ===============  ==================================
 Level    Draws                  Windows          Result

@@ -182,8 +182,8 @@ synthesized and final netlists). The power-off run on the synthesized
 netlist stopped at its 30 min limit while two whole sign-off runs loaded
 the machine, and passed in 6 min 16 s when run alone. The make targets of
 these checks are listed in the verification document.
-The top's VDD and VSS maps are ``runs/images/mahseer_drop_vdd_small.png``
-and ``mahseer_drop_vss_small.png``.
+The top's VDD and VSS maps are ``runs/images/mahseer_drop_vdd_1.0_small.png``
+and ``mahseer_drop_vss_1.0_small.png``.
 
 Not done or not checked
 -----------------------

@@ -127,8 +127,9 @@ chip   hold cell area (um2)                            2,113    507      457
 The limit of release 1.1 is 15,700, and both builds meet it with room. In
 the slice, what remains is the
 descriptor inputs, whose minimum stays 0 and whose port registers stand on
-gated subtrees behind the mean, and the one delay cell that most bits of
-``upd_wdata`` still take behind ``u_gate_port``. At the top the descriptor
+gated subtrees behind the mean, and the one delay cell that 97 of the 384
+bits of ``upd_wdata`` still take behind ``u_gate_port`` (corrected after
+the record was first written, which said most bits). At the top the descriptor
 inputs keep one or two delay cells a bit: a check across both levels
 charges the derates on the top's path to each slice pin, about 600 ps long
 at SS, and hold repair keeps 5 ps in hand (design review C1). The top's
@@ -218,7 +219,8 @@ Registers into registers. In the slice these were shift paths hopping
 between clock gate subtrees: 1,864 such hops in the four chains, with the
 derates acting on some 80 ps of unshared clock path on each side at FF. The
 chains now visit one gate's flops at a time, the ungated flops last, and
-the slice's register-to-register hold buffers fell from 491 to 17. At the
+the slice's register-to-register hold buffers fell from 271 (``make
+hold-buffers`` on 1.0; a rougher trace had given about 490) to 17. At the
 top the chains are stitched before the tree exists, and the shift and
 broadcast spine paths that cross its two main branches keep their buffers
 (165 buffers).

@@ -150,6 +150,26 @@ means that the run did not reach the stage that gives the figure.
      - 0
      - 29,593 cells, 79.8%
      - 50c6140
+   * - 2026-12-21-release-1.1
+     - slice
+     - clean make signoff, release bars, SIGNOFF PASS
+     - clk +89.2
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 14,603 cells, 53.5%
+     - fec9bda
+   * - 2026-12-21-release-1.1
+     - top
+     - clean make signoff, release bars, SIGNOFF PASS
+     - clk +73.9 (extracted)
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 29,593 cells, 79.8%
+     - fec9bda
 
 Overflow is that of the global route estimate at the end of placement. The
 top's estimate needed nine rounds to clear 577 overflowing edges, all at the
