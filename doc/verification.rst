@@ -356,9 +356,10 @@ times in the chip. Further draws were run with ``signoff run --only drc
 of the release run of 1.0 (same sum). ``scripts/drc_windows.py`` counts
 the windows that a set of runs covered. The work of release 1.1 changed the
 layouts. On release 1.1's slice layout (the clean run of commit 303e0e2
-and the release run of fec9bda, same DEF) the default draw and seeds 2
-and 3 covered 132 of 342 windows with no marker beyond the stock classes;
-the top's default draw in the release run covered 652 of 3,256.
+and the release run of fec9bda, same DEF) the default draw and seeds 2 to
+8 covered 189 of 342 windows, and on its top the default draw and seed 2
+covered 1,062 of 3,256, with no marker beyond the stock classes in any
+draw (runs record 2026-12-21-release-1.1).
 
 =======  =====================  ===============  ==================================
 Level    Draws                  Windows          Result

@@ -286,16 +286,51 @@ make handoff, check-handoff-bad    3 min 5 s
 make pictures                      53 s
 =================================  ==================
 
+DRC beyond the release run
+--------------------------
+
+Further draws of sign-off's DRC (``--only drc --seed N``, each into a
+folder of its own) ran after the release run on its build folder, seeds 2
+and 3 of the slice on the clean run of 303e0e2, whose slice DEF is the
+same. None found a marker beyond the stock classes.
+``scripts/drc_windows.py`` counted the windows.
+
+.. code-block:: text
+
+   drc_windows: build/signoff/slice.full: 69 windows, 69 not in the runs before
+   drc_windows: (303e0e2) slice.drc.seed2: 69 windows, 36 not in the runs before
+   drc_windows: (303e0e2) slice.drc.seed3: 69 windows, 27 not in the runs before
+   drc_windows: build/signoff/slice.drc.seed4: 69 windows, 19 not in the runs before
+   drc_windows: build/signoff/slice.drc.seed5: 69 windows, 13 not in the runs before
+   drc_windows: build/signoff/slice.drc.seed6: 69 windows, 7 not in the runs before
+   drc_windows: build/signoff/slice.drc.seed7: 69 windows, 10 not in the runs before
+   drc_windows: build/signoff/slice.drc.seed8: 69 windows, 8 not in the runs before
+   drc_windows: 189 of 342 windows covered (55.3%) by 8 runs
+   drc_windows: build/signoff/mahseer.full: 652 windows, 652 not in the runs before
+   drc_windows: build/signoff/mahseer.drc.seed2: 652 windows, 410 not in the runs before
+   drc_windows: 1062 of 3256 windows covered (32.6%) by 2 runs
+
+Each slice draw took 10 to 14 minutes on three threads, and the top's
+draw 67 minutes on six, beside the rebuild of release 1.0 below.
+
+Release 1.0 rebuilt
+-------------------
+
+Commit 94a94cd was then cloned afresh in the same way, and ``make -k
+signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran into another empty folder
+(08:05 to 09:29 UTC, 83 min 55 s, beside the DRC draws above), then ``make
+handoff check-handoff-bad`` (9 passed, 0 failed). Both levels gave SIGNOFF PASS with the release
+bars (29 and 30 checks), every own check passed, and the final DEF of each
+level has the same sum as release 1.0's release run (slice ``1d178820``,
+top ``c33583f9``). Release 1.0 thus still builds from its commit on this
+machine.
+
 What was not run
 ----------------
 
 * ``make check`` (CI) was run on its own from a clean clone, not as part
   of this run.
-* DRC saw only sign-off's draws. This run drew the default windows (69 of
-  the slice's 342, 652 of the top's 3,256). Seeds 2 and 3 on the same
-  slice layout (clean run of 303e0e2) brought the slice to 132 windows,
-  with no marker beyond the stock classes; no further draw of the top was
-  made on these layouts.
+* DRC saw only sign-off's draws (see below).
 * The inner edge's hold slacks per pin group come from a query on the
   trial build of 50c6140, whose layouts equal this run's, outside ``make
   signoff``.
