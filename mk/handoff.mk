@@ -5,14 +5,22 @@
 # These read the final databases, the hand-off views, the whole sign-off
 # runs and the power-off run as they stand, as the routed checks do, so
 # that packing never starts a layout or sign-off run. Make them first with
-# slice-route, mahseer-route, slice-signoff, mahseer-signoff and
-# fourstate-power-off-final. The drop maps and the chip drop are drawn
-# again from the sign-off runs.
+# slice-route, slice-signoff, eco-route-all, eco-signoff and eco-fourstate
+# (or make signoff). The drop maps and the chip drop are drawn again from
+# the sign-off runs.
 HANDOFF_DIR := $(BUILD)/handoff
+# The top's package is release 1.2's: the ECO's top, with its constraints
+# and its sign-off run, on the released slice.
 HANDOFF_VIEWS_slice = $(HANDOFF)
-HANDOFF_VIEWS_mahseer = $(TOP_HANDOFF)
+HANDOFF_VIEWS_mahseer = $(ECO_HANDOFF)
 HANDOFF_SIGNOFF_slice = $(SLICE_SIGNOFF)
-HANDOFF_SIGNOFF_mahseer = $(TOP_SIGNOFF)
+HANDOFF_SIGNOFF_mahseer = $(ECO_SIGNOFF)
+HANDOFF_FINAL_slice = $(SLICE)
+HANDOFF_FINAL_mahseer = $(ECO)
+HANDOFF_MAKE_slice = slice
+HANDOFF_MAKE_mahseer = eco
+HANDOFF_SDC_slice = constraints/slice
+HANDOFF_SDC_mahseer = constraints/eco1
 SDC_CHECK_RUN = sta -no_init -no_splash -threads 1 -exit
 
 handoff: handoff-slice handoff-mahseer
@@ -20,19 +28,21 @@ handoff: handoff-slice handoff-mahseer
 # Gather and check one package: level, design, modes, further options
 define handoff_pack
 python3 scripts/handoff_package.py --level $(1) --top $(2) --modes "$(3)" \
-  --views $(HANDOFF_VIEWS_$(1)) --final $(BUILD)/$(1) --signoff $(HANDOFF_SIGNOFF_$(1)) \
-  --judged-by "$(SLICE_SIGNOFF) $(TOP_SIGNOFF)" --ir-maps $(BUILD)/$(1)/ir_maps \
+  --views $(HANDOFF_VIEWS_$(1)) --final $(HANDOFF_FINAL_$(1)) --make-name $(HANDOFF_MAKE_$(1)) \
+  --signoff $(HANDOFF_SIGNOFF_$(1)) --judged-by "$(SLICE_SIGNOFF) $(ECO_SIGNOFF)" \
+  --ir-maps $(HANDOFF_FINAL_$(1))/ir_maps \
   --rails "$(call supply_nets,$(1))" --logs $(HANDOFF_DIR)/logs $(4)
 endef
-HANDOFF_TOP_OPTIONS = --upf constraints/mahseer.upf --chip-drop $(CHIP_DROP_DIR) \
-  --power-off $(FOURSTATE)/final/power_off_tb.log --clamp-check
+HANDOFF_POWER_OFF = $(ECO)/checks/fourstate/final/power_off_tb.log
+HANDOFF_TOP_OPTIONS = --upf constraints/mahseer.upf --chip-drop $(ECO)/chip_drop \
+  --power-off $(HANDOFF_POWER_OFF) --clamp-check
 
 # Write one mode's constraints with every number resolved, in a layout
 # session on the final database, and read them back in a plain timer:
 # level, design, mode, package folder, slice views at SS and FF for the top
 define handoff_sdc
 @echo "$@: $(3) constraints of $(2), log $(HANDOFF_DIR)/logs/$(1)_sdc_$(3).log"
-@RESULTS=$(BUILD)/$(1) SDC_FILE=constraints/$(1)/$(3).sdc OUTPUT=$(4)/sdc/$(2)_$(3).sdc \
+@RESULTS=$(HANDOFF_FINAL_$(1)) SDC_FILE=$(HANDOFF_SDC_$(1))/$(3).sdc OUTPUT=$(4)/sdc/$(2)_$(3).sdc \
   SLOW_SPEF=$(HANDOFF_VIEWS_$(1))/$(2)_ss.spef FAST_SPEF=$(HANDOFF_VIEWS_$(1))/$(2)_ff.spef \
   EXTRA_LIBS="$(5)" FAST_LIB_FILES="$(call corner_libs,FF) $(6)" \
   $(HANDOFF_LAYOUT_RUN) scripts/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/$(1)_sdc_$(3).log 2>&1 || \
@@ -73,14 +83,14 @@ HANDOFF_TOP := $(HANDOFF_DIR)/mahseer.partial
 HANDOFF_SLICE_SS = $(HANDOFF)/mahseer_slice_ss.lib
 HANDOFF_SLICE_FF = $(HANDOFF)/mahseer_slice_ff.lib
 
-handoff-mahseer: mahseer-ir-maps chip-drop
+handoff-mahseer: eco-ir-maps eco-chip-drop
 	$(call handoff_start,mahseer)
 	@$(call handoff_pack,mahseer,mahseer,func sw_off shift,$(HANDOFF_TOP_OPTIONS)) inputs $(HANDOFF_TOP)
 	$(call handoff_sdc,mahseer,mahseer,func,$(HANDOFF_TOP),$(HANDOFF_SLICE_SS),$(HANDOFF_SLICE_FF))
 	$(call handoff_sdc,mahseer,mahseer,sw_off,$(HANDOFF_TOP),$(HANDOFF_SLICE_SS),$(HANDOFF_SLICE_FF))
 	$(call handoff_sdc,mahseer,mahseer,shift,$(HANDOFF_TOP),$(HANDOFF_SLICE_SS),$(HANDOFF_SLICE_FF))
-	@echo "$@: clamp check of $(TOP_HANDOFF)/mahseer.v"
-	@NETLIST=$(TOP_HANDOFF)/mahseer.v $(CLAMP_CHECK) 2>&1 | tee $(HANDOFF_TOP)/reports/clamp_check.log | \
+	@echo "$@: clamp check of $(ECO_HANDOFF)/mahseer.v"
+	@NETLIST=$(ECO_HANDOFF)/mahseer.v $(CLAMP_CHECK) 2>&1 | tee $(HANDOFF_TOP)/reports/clamp_check.log | \
 	  grep '^check_clamps: '
 	@$(call handoff_pack,mahseer,mahseer,func sw_off shift,$(HANDOFF_TOP_OPTIONS)) pack $(HANDOFF_TOP)
 	$(call handoff_finish,mahseer)
@@ -106,8 +116,8 @@ HANDOFF_READ_BACK = MODE=func DESIGN_TOP=mahseer_slice NETLIST=$(HANDOFF)/mahsee
 define handoff_final_copy
 @rm -rf $(1)
 @mkdir -p $(1)
-@for name in 6_final.odb 6_final.gds 6_final.v; do ln -s $(abspath $(TOP))/$$name $(1)/$$name; done
-@sed 's|  $(TOP)/|  $(1)/|' $(TOP)/7_views.sum > $(1)/7_views.sum
+@for name in 6_final.odb 6_final.gds 6_final.v; do ln -s $(abspath $(ECO))/$$name $(1)/$$name; done
+@sed 's|  $(ECO)/|  $(1)/|' $(ECO)/7_views.sum > $(1)/7_views.sum
 endef
 
 check-handoff-bad:
@@ -116,19 +126,19 @@ check-handoff-bad:
 	$(call handoff_bad,a top package without the chip drop folder, \
 	  $(HANDOFF_TOP_INPUTS) --chip-drop $(HANDOFF_CASES)/no_chip_drop inputs $(HANDOFF_CASES), \
 	  $(HANDOFF_CASES)/no_chip_drop.log,missing .*no_chip_drop/chip_drop.txt)
-	@grep -v '^FOURSTATE PASS' $(FOURSTATE)/final/power_off_tb.log > $(HANDOFF_CASES)/power_off_failed.log
+	@grep -v '^FOURSTATE PASS' $(HANDOFF_POWER_OFF) > $(HANDOFF_CASES)/power_off_failed.log
 	$(call handoff_bad,a power-off report without its pass line, \
 	  $(HANDOFF_TOP_INPUTS) --power-off $(HANDOFF_CASES)/power_off_failed.log inputs $(HANDOFF_CASES), \
 	  $(HANDOFF_CASES)/power_off.log,has no FOURSTATE PASS line)
 	@mkdir -p $(HANDOFF_CASES)/judged
-	@sed 's|\("$(TOP)/6_final.gds": "\)[0-9a-f]*|\1$(subst x,0,xxxxxxxxxxxxxxxx)|' $(TOP_SIGNOFF)/report.json \
+	@sed 's|\("$(ECO)/6_final.gds": "\)[0-9a-f]*|\1$(subst x,0,xxxxxxxxxxxxxxxx)|' $(ECO_SIGNOFF)/report.json \
 	  > $(HANDOFF_CASES)/judged/report.json
 	$(call handoff_bad,a GDS other than the one that sign-off read, \
 	  $(HANDOFF_TOP_INPUTS) --judged-by "$(SLICE_SIGNOFF) $(HANDOFF_CASES)/judged" inputs $(HANDOFF_CASES), \
-	  $(HANDOFF_CASES)/judged.log,differs from the $(TOP)/6_final.gds that sign-off run)
+	  $(HANDOFF_CASES)/judged.log,differs from the $(ECO)/6_final.gds that sign-off run)
 	$(call handoff_final_copy,$(HANDOFF_CASES)/stale_netlist)
 	@rm $(HANDOFF_CASES)/stale_netlist/6_final.v
-	@{ cat $(TOP)/6_final.v; echo "// edited after the views"; } > $(HANDOFF_CASES)/stale_netlist/6_final.v
+	@{ cat $(ECO)/6_final.v; echo "// edited after the views"; } > $(HANDOFF_CASES)/stale_netlist/6_final.v
 	$(call handoff_bad,a netlist copy that differs from the final netlist, \
 	  $(HANDOFF_TOP_INPUTS) --final $(HANDOFF_CASES)/stale_netlist inputs $(HANDOFF_CASES), \
 	  $(HANDOFF_CASES)/stale_netlist.log,6_final.v$(comma) so the hand-off views are out of date)

@@ -48,14 +48,14 @@ def entries(arguments):
 
     # Layout, abstract and netlist
     listed.append(Entry(f"{top}.gds", views / f"{top}.gds",
-                        f"make {level}-gds, log {logs}/6_final_gds.log", final / "6_final.gds"))
-    listed.append(Entry(f"{top}.lef", views / f"{top}.lef", f"make {level}-handoff, log {logs}/7_views_ss.log"))
+                        f"make {arguments.make_name or level}-gds, log {logs}/6_final_gds.log", final / "6_final.gds"))
+    listed.append(Entry(f"{top}.lef", views / f"{top}.lef", f"make {arguments.make_name or level}-handoff, log {logs}/7_views_ss.log"))
     listed.append(Entry(f"{top}.v", views / f"{top}.v",
-                        f"make {level}-final, log {logs}/6_final.log", final / "6_final.v"))
+                        f"make {arguments.make_name or level}-final, log {logs}/6_final.log", final / "6_final.v"))
 
     # Timing views and parasitics by corner
     for corner in CORNERS:
-        made_by = f"make {level}-handoff, log {logs}/7_views_{corner}.log"
+        made_by = f"make {arguments.make_name or level}-handoff, log {logs}/7_views_{corner}.log"
         listed.append(Entry(f"{top}_{corner}.lib", views / f"{top}_{corner}.lib", made_by))
         listed.append(Entry(f"{top}_{corner}.spef", views / f"{top}_{corner}.spef", made_by))
 
@@ -71,7 +71,7 @@ def entries(arguments):
     # Drop maps and their data by rail
     for rail in arguments.rails.split():
         listed.append(Entry(f"drop/{rail}.png", arguments.ir_maps / f"{rail}.png",
-                            f"make {level}-ir-maps, from sign-off run {signoff}"))
+                            f"make {arguments.make_name or level}-ir-maps, from sign-off run {signoff}"))
         listed.append(Entry(f"drop/{rail}.voltage.csv", signoff / "ir" / f"{rail}.voltage.csv",
                             f"sign-off run {signoff}, ir check"))
         listed.append(Entry(f"drop/{rail}.ir.log", signoff / "ir" / f"{rail}.log",
@@ -181,6 +181,7 @@ def main():
     parser.add_argument("--top", required=True, help="design name of the level")
     parser.add_argument("--views", type=pathlib.Path, required=True, help="hand-off views of the Makefile")
     parser.add_argument("--final", type=pathlib.Path, required=True, help="build folder with 6_final.*")
+    parser.add_argument("--make-name", help="prefix of the make targets that built the final folder, default the level")
     parser.add_argument("--signoff", type=pathlib.Path, required=True, help="whole sign-off run of the level")
     parser.add_argument("--judged-by", default="", help="sign-off runs whose inputs the package must equal")
     parser.add_argument("--ir-maps", type=pathlib.Path, required=True)
