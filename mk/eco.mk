@@ -168,7 +168,7 @@ eco-signoff: eco-route-all $(TOP)/bump_sources.toml
   eco-fourstate eco-ir-maps
 ECO_SIGNOFF := $(BUILD)/signoff/mahseer_eco1.full
 eco-checks: eco-check eco-clamp-check eco-slvt eco-scan-shift eco-hold-buffers eco-chip-drop eco-ir-maps \
-  eco-fourstate
+  eco-fourstate eco-flat-timing check-assertion-path-bad
 
 # Floorplan, scan and supply targets of the final layout
 # The chains are traced on a placed layout only, before repairs put buffers

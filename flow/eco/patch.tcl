@@ -31,6 +31,9 @@ set swept_nets {}
 proc eco_find {kind name} {
   set found [[ord::get_db_block] find$kind $name]
   if {$found eq "NULL"} {
+    set found [[ord::get_db_block] find$kind [string map {\[ \\[ \] \\]} $name]]
+  }
+  if {$found eq "NULL"} {
     flow_fail "eco: no [string tolower $kind] $name"
   }
   return $found
@@ -46,10 +49,13 @@ proc eco_cell {name master x y} {
   if {$cell eq "NULL"} {
     flow_fail "eco: no master $master"
   }
+  # The database keeps the brackets of hierarchical names escaped, as the
+  # released cells have them, so that the netlist, DEF and SPEF agree.
+  set name [string map {\[ \\[ \] \\]} $name]
   set inst [odb::dbInst_create [ord::get_db_block] $cell $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  lappend ::new_cells $name
+  lappend ::new_cells [$inst getName]
 }
 proc eco_connect {inst_name pin net_name} {
   set inst [eco_find Inst $inst_name]
@@ -158,10 +164,11 @@ foreach net [$block getNets] {
     lappend changed $name
   }
 }
+# No cell is resized or removed, the new ones included: the delay cells of
+# the late-closing enables are their function, and the gates keep the
+# patched netlist's sizes. The repair buffers the open nets.
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $new_cells [$inst getName]] < 0} {
-    $inst setDoNotTouch 1
-  }
+  $inst setDoNotTouch 1
 }
 flow_step "[llength [lsort -unique $changed]] nets open to repair"
 set before [llength [$block getInsts]]
@@ -172,6 +179,7 @@ foreach inst [$block getInsts] {
     lappend new_cells [$inst getName]
   }
 }
+set repair_buffers [expr {[llength [$block getInsts]] - $before}]
 set new_cells [lsort -unique $new_cells]
 flow_step "[expr {[llength [$block getInsts]] - $before}] buffers added by the repair"
 set locked [lock_released $new_cells]
