@@ -253,3 +253,16 @@ diff -ruN a/rtl/mahseer_late_close.sv b/rtl/mahseer_late_close.sv
 +  );
 +
 +endmodule
+diff -ruN a/tests/fourstate/bad_rtl.py b/tests/fourstate/bad_rtl.py
+--- a/tests/fourstate/bad_rtl.py	2026-12-21 10:50:29.976482537 +0000
++++ b/tests/fourstate/bad_rtl.py	2026-12-21 11:59:25.108259359 +0000
+@@ -11,7 +11,8 @@
+         ("mahseer_bus.sv", None, "second_valid <= 1'b0;", "second_valid <= second_valid;"),
+     ],
+     "open_clamp": [
+-        ("mahseer_clamp.sv", "gen_cell", ".enable(enable[i / SPAN]),", ".enable(i == WIDTH - 2 ? 1'b1 : enable[i / SPAN]),"),
++        ("mahseer_clamp.sv", "gen_cell", ".enable(i >= FIELDS ? handshake_enable : enable[i / SPAN]),",
++         ".enable(i == WIDTH - 2 ? 1'b1 : i >= FIELDS ? handshake_enable : enable[i / SPAN]),"),
+     ],
+     "east_read_back": [
+         ("mahseer.sv", "mahseer_slice u_slice0 (", ".upd_rvalid(slice0_rvalid),", ".upd_rvalid(),"),
