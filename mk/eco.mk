@@ -190,7 +190,7 @@ eco-slvt:
 # The ECO keeps the released top's chains, so the stitch log is the
 # released top's.
 ECO_SCAN := $(ECO)/scan_shift
-ECO_SCAN_ARGS := $(subst $(TOP)/6_final.v,$(ECO)/6_final.v,$(TOP_SCAN_ARGS))
+ECO_SCAN_ARGS = $(subst $(TOP)/6_final.v,$(ECO)/6_final.v,$(TOP_SCAN_ARGS))
 eco-scan-shift: $(ECO_SCAN)/passed
 $(ECO_SCAN)/passed: $(ECO)/6_final.odb $(HANDOFF)/mahseer_slice.v scripts/scan_shift.py
 	@rm -rf $(@D) && mkdir -p $(@D)
