@@ -228,7 +228,9 @@ eco-chip-drop:
 ECO_CHECKS_MAKE = $(MAKE) -C $(ECO_SRC) BUILD=$(abspath $(ECO))/checks SLICE=$(abspath $(SLICE)) \
   TOP=$(abspath $(ECO)) -o $(abspath $(ECO))/1_synth.v -o $(abspath $(ECO))/6_final.odb \
   -o $(abspath $(SLICE))/6_final.odb -o $(abspath $(HANDOFF))/mahseer_slice.v
+# The supply-loss run must fail on release 1.1's RTL, the files of this
+# checkout's design.json.
 ECO_FOURSTATE := fourstate fourstate-reset-netlist fourstate-power-off-netlist fourstate-reset-final \
-  fourstate-power-off-final
+  fourstate-power-off-final fourstate-loss fourstate-loss-netlist fourstate-loss-final
 eco-fourstate: $(ECO_SRC)/design.json
-	$(ECO_CHECKS_MAKE) $(ECO_FOURSTATE)
+	$(ECO_CHECKS_MAKE) BASE_RTL_FILES="$(abspath $(FOURSTATE_RTL))" $(ECO_FOURSTATE)
