@@ -12,8 +12,10 @@
 # runs at SS and FF on the ECO's top and the slice, with the ECO's
 # constraints; each run also gives the mode's normal report. The two corners
 # may run side by side (make -j2).
+# The other modes run as in the released top's flat timing, with the ECO's
+# constraints and without the assertion report.
 ECO_FLAT := $(ECO)/flat_timing
-ECO_FLAT_RUNS := func_ss func_ff
+ECO_FLAT_RUNS := func_ss func_ff sw_off_ss sw_off_ff shift_ss shift_ff
 ECO_FLAT_INPUTS := $(ECO)/6_final.v $(ECO)/6_final.spef $(SLICE)/6_final.v $(SLICE)/6_final.spef
 ECO_FLAT_SOURCES := scripts/flat_timing.tcl flow/common.tcl flow/mahseer/settings.tcl \
   $(wildcard constraints/mahseer/*.sdc) $(wildcard constraints/eco1/*.sdc) /opt/signoff/sdc.tcl
@@ -23,7 +25,7 @@ ECO_FLAT_SOURCES := scripts/flat_timing.tcl flow/common.tcl flow/mahseer/setting
 # One run with the assertion path report: run (func_ss), report, folder of
 # the top's final netlist and SPEF, folder of the mode's constraints
 define eco_flat_timing
-ASSERTION_PATH=1 MODE=$(call flat_mode,$(1)) CORNER=$(call flat_corner,$(1)) \
+ASSERTION_PATH=$(if $(filter func,$(call flat_mode,$(1))),1,0) MODE=$(call flat_mode,$(1)) CORNER=$(call flat_corner,$(1)) \
   SDC_FILE=$(4)/$(call flat_mode,$(1)).sdc \
   LIB_FILES="$(call corner_libs,$(if $(filter ss,$(call flat_corner,$(1))),SS,FF))" \
   TOP_NETLIST=$(3)/6_final.v TOP_SPEF=$(3)/6_final.spef \
@@ -47,14 +49,16 @@ eco-flat-timing: $(ECO_FLAT_RUNS:%=$(ECO_FLAT)/%.status)
 	@echo "eco-flat-timing: summary in $(ECO_FLAT)/summary.txt"
 	@for run in $(ECO_FLAT_RUNS); do \
 	  echo "eco-flat-timing: $$run exit $$(cat $(ECO_FLAT)/$$run.status)"; \
-	  grep "^flat_timing: assertion $${run##*_} " $(ECO_FLAT)/logs/$$run.log || echo "eco-flat-timing: $$run: no assertion path report"; \
+	  case $$run in func_*) grep "^flat_timing: assertion $${run##*_} " $(ECO_FLAT)/logs/$$run.log || \
+	    echo "eco-flat-timing: $$run: no assertion path report";; esac; \
 	done
 	@failed=; for run in $(ECO_FLAT_RUNS); do \
 	  grep -qx 0 $(ECO_FLAT)/$$run.status || failed="$$failed $$run (exit $$(cat $(ECO_FLAT)/$$run.status))"; \
-	  grep -q "^flat_timing: assertion $${run##*_} PASS, " $(ECO_FLAT)/logs/$$run.log || failed="$$failed $$run (assertion path)"; \
+	  case $$run in func_*) grep -q "^flat_timing: assertion $${run##*_} PASS, " $(ECO_FLAT)/logs/$$run.log || \
+	    failed="$$failed $$run (assertion path)";; esac; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-flat-timing: FAIL in$$failed"; exit 1; fi
-	@echo "eco-flat-timing: PASS, func at SS and FF with the assertion path"
+	@echo "eco-flat-timing: PASS, $(words $(ECO_FLAT_RUNS)) modes and corners, func at SS and FF with the assertion path"
 
 # Keep each run's exit status, so that both corners are reported before the
 # target fails.
