@@ -6,7 +6,8 @@ and recomputing its budgets. Each finding below was shown with a failing
 case, and the Mahseer-GPL design plan now carries its fix. R1 to R11 come
 from that review, and D1 to D5 from a second reading of the fixed plan.
 C1 to C5 come from a review of the plan's clocking and hold sections as
-release 1.1 changed them. No finding eased a requirement.
+release 1.1 changed them, and E1 to E4 from a review of the plan's section
+on ECO 1 (release 1.2). No finding eased a requirement.
 
 A case is high where the design would give wrong results or lose a key,
 medium where a correct design would miss a target or a check, and low where
@@ -256,6 +257,97 @@ Release 1.1 clocking and hold
      - The plan gives the figure of the clean run at commit 303e0e2, whose
        slice equals that of 50c6140.
      - ``make check-utilization-bad``
+
+ECO 1: east clamps close at once on a supply loss (release 1.2)
+----------------------------------------------------------------
+
+E1 to E4 come from a review of the plan's section on ECO 1 before the
+ECO was built, against the requirements, the plan and release 1.1's
+interface, integration notes, RTL of the clamps, synchronizers and
+registers, and constraints. The figures below come from the ECO's trial
+build on release 1.1's layout (runs record 2026-12-21-eco1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - The registers took their supply-good straight from the new
+       asynchronously cleared ``power_ok``. A fall a few tens of
+       picoseconds before a ``clk`` edge loads ``good_before`` with 0 while
+       the longer paths of ``LOSS`` and ``UPDATE_EN[7:4]`` miss setup; one
+       edge later ``good_before`` is already 0, so no loss is recorded and
+       ``UPDATE_EN`` keeps 0xFF after a real loss. Sign-off's timer drops
+       clear arcs, the crossing check sees a register output, and the
+       bench is two-state, so no check would see it.
+     - The registers keep their two-stage ``mahseer_sync``, fed from
+       ``power_ok``, which stays low over at least one clean ``clk`` edge,
+       so any fall that closes the clamps is recorded.
+     - bench run test=power_loss: ``pwr_sw_good`` low pulses shorter than a
+       ``clk`` cycle at several phases in mid-traffic with ``SW_ON`` at 1
+       (``LOSS``, the forced bits, ``UPDATE_EN[7:4]`` at 0, slices 0 to 3
+       at full rate)
+   * - E2
+     - medium
+     - The east groups' ``scan_out`` clamps were enabled by the clamp
+       register copy alone. With VDD_SW collapsing 2 ns after
+       ``pwr_sw_good`` falls, the 16 east ``scan_out`` bits follow unpowered
+       flops for about 1.4 ns until the forced bit arrives four edges after
+       the fall.
+     - ``power_ok`` also closes the ``scan_out`` clamps in functional mode
+       (``u_scan_gate``); test mode is unchanged.
+     - the four-state loss run (``make eco-fourstate``, run supply_loss_tb,
+       on the patched RTL, the synthesized and the final netlist, and
+       failing on release 1.1's RTL); the assertion path report to all 260
+       east outputs (``make eco-flat-timing``); the scan shift run on the
+       ECO's netlist (``make eco-scan-shift``)
+   * - E3
+     - medium
+     - Sign-off's timer leaves preset and clear arcs off, so no sign-off
+       run times ``pwr_sw_good`` to the east ports in func or sw_off, and in
+       shift it finds only the test bypass. Enabling the arcs in the SDC
+       would also expose release 1.1's ``rst_n`` paths through every port
+       gate.
+     - The flat timing script reports the assertion path to all 260 east
+       outputs with those arcs enabled there alone, at SS with OCV and at
+       FF; at most 1.5 ns at SS is an ECO target, so that the interface's
+       2 ns has margin.
+     - ``make eco-flat-timing`` (trial: 1258.4 ps at SS, 691.6 ps at FF,
+       260 of 260 outputs), and its bad input ``make
+       check-assertion-path-bad``, which fails on release 1.1's top with no
+       path to any of the 260 outputs
+   * - E4
+     - medium
+     - The port enable now falls asynchronously to ``clk`` and reaches a
+       group's eight enable gates tens of picoseconds apart. A receiver
+       edge inside that spread samples ``res4_valid`` at 1 with some fields
+       already 0: a wrong action is applied while slices 0 to 3 keep
+       running. In 1.1 the loss closed the clamps from registers on one
+       edge.
+     - ``desc_ready`` and ``res_valid`` close from the port enable through
+       one gate, and the fields through the late-closing enable (two HB4
+       delay cells and an OR), later by more than the spread plus a
+       receiving flop's setup and hold window at every corner; ``rst_n``
+       closes in the same order.
+     - ``make eco-flat-timing``: each group's latest ready or valid close
+       against its earliest field close (trial: margins 216.6 to 254.5 ps
+       at SS and 93.3 to 108.5 ps at FF over a window of 23.3 and 16.3 ps)
+
+The review also found to hold: the assertion path's estimate (about 1 ns at
+SS); recovery and removal of the port synchronizers from ``power_ok``;
+short pulses and the release edge; ``rst_n`` alone or with
+``pwr_sw_good``; requested power-off and power-on, a fall during power-on
+or a ``RELOAD``; the 12.8 Tb/s product with VDD_SW never on; test mode; the
+cell budget (about 30 to 40 cells); and the frozen clock tree and placement
+with listed exceptions. A note beyond the ECO, that the west slices' port
+gates close asynchronously at ``rst_n`` with the same spread, is answered in
+Mahseer-GPL interface, section "Descriptor and result timing".
 
 Design choices
 --------------

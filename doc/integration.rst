@@ -306,10 +306,16 @@ To turn it on:
    to fall. With slice 0 serving lookups this takes about 0.3 ms.
 4. Open the clamps (``CLAMP`` = 0), then set ``LOOKUP_EN`` bits 7:4.
 
-The regulator must hold VDD_SW for at least 20 ns after it lowers
-``pwr_sw_good``, because the forced clamps close four ``clk`` cycles after
-the fall. If VDD_SW collapses sooner, an east port can show an unknown
-ready or valid for up to four cycles. A fall of ``pwr_sw_good`` while
+In release 1.2 the east clamps close at once when ``pwr_sw_good`` falls:
+all 260 east outputs are at 0 within 1.5 ns at the slow corner (1.26 ns in
+the trial build, runs record 2026-12-21-eco1), ready and valid ahead of the
+result fields. The regulator must hold VDD_SW for at least 2 ns after it
+lowers ``pwr_sw_good``, and keep ``pwr_sw_good`` low for at least 0.2 ns.
+Release 1.1 closed the forced clamps four ``clk`` cycles after the fall and
+needed 20 ns. A receiver of an east result that samples while the ports
+close sees a whole result or none; a receiver of a west result at the
+``clk`` edge where ``rst_n`` falls must drop that cycle's result (interface,
+section "Descriptor and result timing"). A fall of ``pwr_sw_good`` while
 ``POWER.SW_ON`` is 1 is an unrequested loss. It sets ``POWER.LOSS``, sets
 ``CLAMP`` and ``RESET_HOLD`` bits 7:4 and clears ``LOOKUP_EN``,
 ``UPDATE_EN`` and ``TABLES_VALID`` bits 7:4. These bits stay until software

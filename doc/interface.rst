@@ -103,9 +103,12 @@ Port                       Dir   Width   Description
 Scan chain ``4N + K`` (K = 0 to 3) is chain K of slice N. Chains 32 to 35
 hold the top's ``clk`` registers, chains 36 and 37 its ``bus_clk`` registers
 and chain 38 its ``pclk`` registers. ``scan_en`` and ``test_mode`` are 0 in
-functional operation. With ``test_mode`` at 1 the reset synchronizers pass
-their reset pin straight through, and the east clamps follow the
-``pwr_sw_good`` pin.
+functional operation. With ``test_mode`` at 1 the reset synchronizers and,
+in release 1.2, the supply-good synchronizer pass their pin straight
+through, and the east clamps follow the ``pwr_sw_good`` pin. ``test_mode``
+is static: in release 1.2 a change of it can pulse the reset of the east
+clamp groups' port synchronizers, which closes the east ports until they
+open again seven ``clk`` edges later.
 
 Descriptor and result timing
 ----------------------------
@@ -129,6 +132,19 @@ outputs are 0 in every cycle in which ``resN_valid`` is 0.
 When ``rst_n`` falls, every ``descN_ready`` and ``resN_valid`` falls at once.
 Descriptors in flight are then dropped without a result. Results of an east
 slice in flight when VDD_SW fails are lost behind its closed clamp.
+
+The ports close asynchronously to ``clk``, so a receiver's ``clk`` edge can
+fall inside the close. In release 1.2, an east slice's ``descN_ready`` and
+``resN_valid`` close first, and its result fields close later by more than a
+receiving flop's setup and hold window, at the slow and the fast corner
+(`Power control`_): at any edge a receiver sees a whole result or none, and
+a result field that changes at that edge belongs to a result whose
+``resN_valid`` is already seen at 0. The west slices' ports close on
+``rst_n`` through one gate for ready, valid and fields alike, with a spread
+of a few tens of picoseconds between bits: an edge inside that spread can
+see ``resN_valid`` at 1 with some fields already 0. Receivers of slices 0 to
+3 that are not reset by the same ``rst_n`` must drop the result of the cycle
+in which ``rst_n`` falls.
 ``DEFAULT_ACTION`` is a static setting: a descriptor whose contract lookup
 misses while the register is written may carry the old or the new value.
 
@@ -533,10 +549,61 @@ bits 7:4 are set, and ``LOOKUP_EN``, ``UPDATE_EN`` and ``TABLES_VALID`` bits
 7:4 are cleared. These bits stay as set until software writes them, after
 the power-on sequence above. Slices 0 to 3 are not affected.
 
-The forced clamps close four ``clk`` cycles after ``pwr_sw_good`` falls, so
-the regulator must hold VDD_SW for at least 20 ns after it lowers
-``pwr_sw_good``. If VDD_SW collapses sooner, an east port can show an
-unknown ready or valid for up to four cycles.
+Release 1.2 closes the east clamps at once when ``pwr_sw_good`` falls:
+
+* A supply-good synchronizer beside the pin drives ``power_ok``, which falls
+  asynchronously with ``pwr_sw_good`` and rises two ``clk`` edges after it.
+  ``power_ok`` resets each east clamp group's port synchronizer together
+  with ``rst_n``, and closes the group's ``scan_out`` clamps too in
+  functional mode. All 260 east outputs (``desc4_ready`` to
+  ``desc7_ready``, the ``res4`` to ``res7`` ports and ``scan_out`` 16 to 31)
+  are at 0 within 1.5 ns of the fall at the slow corner. In each group
+  ``descN_ready`` and ``resN_valid`` close first and the fields later (see
+  `Descriptor and result timing`_).
+* The regulator must hold VDD_SW for at least 2 ns after it lowers
+  ``pwr_sw_good``, and must keep ``pwr_sw_good`` low for at least 0.2 ns.
+  A shorter low pulse may be ignored, or may close the clamps and be
+  recorded as a loss.
+* Any low pulse of ``pwr_sw_good`` of that width, shorter than a ``clk``
+  cycle and at any phase, closes the clamps and is recorded as a loss when
+  ``POWER.SW_ON`` is 1, with the outcome above: the registers see
+  ``power_ok``, which stays low over at least one ``clk`` edge.
+* After ``power_ok`` rises, an east group's port enable opens seven ``clk``
+  edges after both ``rst_n`` and ``power_ok`` are high, but the forced
+  ``CLAMP`` bits keep the clamps closed until software opens them after the
+  power-on sequence and the ``RELOAD``.
+
+=========================================  ====================================
+``pwr_sw_good`` falls                      Outcome
+=========================================  ====================================
+During ``rst_n``                           Nothing is recorded: ``SW_ON`` and
+                                           ``LOSS`` are 0 after the reset, and
+                                           the registers take their reset
+                                           values.
+During the power-on sequence, once         A loss: ``LOSS`` and the forced
+``POWER.GOOD`` has been seen at 1          bits as above; the sequence starts
+                                           again from step 1.
+During a ``RELOAD`` of the east slices     A loss; the ``RELOAD`` still
+                                           completes and ``BUSY`` falls, but
+                                           ``TABLES_VALID`` bits 7:4 stay 0.
+                                           Slice 0's tables and
+                                           ``TABLES_VALID[0]`` do not change.
+                                           Repeat the power-on sequence and
+                                           the ``RELOAD``.
+While ``POWER.SW_ON`` is 0                 Not a loss: ``LOSS`` stays 0. The
+                                           clamps close at once as above.
+=========================================  ====================================
+
+After the power-on sequence and the ``RELOAD``, an east slice accepts a
+descriptor in the first cycle in which its lookups are enabled again.
+
+Release 1.1 closed the forced clamps four ``clk`` cycles after
+``pwr_sw_good`` fell, through the registers' synchronizer, the broadcast
+stage and each group's enable register, so it asked the regulator to hold
+VDD_SW for at least 20 ns after it lowers ``pwr_sw_good``. If VDD_SW
+collapsed sooner, an east port could show an unknown ready or valid for up
+to four cycles, and the 16 east ``scan_out`` bits followed their unpowered
+flops until the forced bit arrived.
 
 APB timing
 ----------

@@ -817,6 +817,78 @@ would stay just under a quarter of the estimated count and near 18% of the
 planned one. The top is mostly flops and buffers on relaxed paths. The
 project's own script counts the share at each level.
 
+ECO 1: east clamps close at once on a supply loss (release 1.2)
+----------------------------------------------------------------
+
+Release 1.1 closes the east clamps four ``clk`` cycles after an unrequested
+fall of ``pwr_sw_good``, through the registers' synchronizer, the broadcast
+stage and each group's enable register, and asks the regulator to hold
+VDD_SW for 20 ns after the fall. Release 1.2 closes them at once. The
+change is an ECO on release 1.1's routed top: the RTL and scripts that
+build release 1.1 stay as they are, the slice is not touched, and no port,
+pin, outline, macro, supply strap or slice changes.
+
+The change
+~~~~~~~~~~
+
+1. A supply-good synchronizer ``u_power_sync`` in PD_TOP beside the
+   ``pwr_sw_good`` pin: a two-stage ``mahseer_rst_sync`` (asynchronous
+   assertion, synchronous release, bypassed by ``test_mode``). Its output
+   ``power_ok`` falls at once with the pin and rises two ``clk`` edges
+   after it.
+2. The registers keep their two-stage ``mahseer_sync``, fed from
+   ``power_ok`` instead of the pin, so that every fall that closes the
+   clamps is seen as a clean low cycle and recorded as a loss when
+   ``POWER.SW_ON`` is 1 (review E1).
+3. Each east clamp group's port synchronizer is cleared by ``rst_n`` AND
+   ``power_ok`` (``u_reset_gate``).
+4. The group's ``scan_out`` clamps take ``power_ok`` too in functional mode
+   (``u_scan_gate``); test mode is unchanged (review E2).
+5. ``desc_ready`` and ``res_valid`` close from the port enable through one
+   gate (``u_handshake_gate``), and the fields through the late-closing
+   enable ``u_late_close``: ``ports_open`` OR ``ports_open`` delayed by two
+   HB4 delay cells, so that the fields close later than ready and valid by
+   more than the enables' spread plus a receiving flop's setup and hold
+   window, at the slow and the fast corner, and rise with ready and valid
+   (review E4). ``rst_n`` closes the east ports in the same order. Every
+   gate of the clamp enables is a kit cell (``mahseer_enable_gate``), so
+   that synthesis keeps the order and the ECO copies known cells.
+
+Timing
+~~~~~~
+
+Sign-off's timer does not follow clear-to-output arcs, so the assertion
+path, from the ``pwr_sw_good`` pin through both synchronizers' clears, the
+enable gates and the clamp cells to each of the 260 east outputs, is
+reported by the project's flat timing script with preset and clear arcs
+enabled there alone, at SS with OCV and at FF (review E3). Its target is at
+most 1.5 ns at SS, so that the interface's 2 ns hold of VDD_SW after the
+fall has margin. The same report gives each group's valid-before-fields
+margin. The release edge of ``power_ok`` is timed as recovery and removal in
+``clk`` at the port synchronizers, like the other synchronizers. The paths
+through the delayed input of the late-closing OR carry no ``clk``-launched
+transition and are cut in the ECO's constraints (``constraints/eco1``), with
+the reason written there.
+
+Structure
+~~~~~~~~~
+
+The RTL and test change is a patch in ``eco/`` that make applies to a copy
+of the sources. ``make eco-synth`` synthesizes the patched RTL with the top's
+script and settings. The functional patch (``scripts/eco_patch.py``)
+compares that netlist with release 1.1's final netlist over the changed
+scope (``u_power_sync``, the registers' synchronizer and the four east clamp
+groups) and writes the edits that copy the changed cones in: cells that both
+name alike are kept, synthesis's own gates are matched by position and
+function, the rest is created next to the logic it serves, and gates left
+without a load are removed. The stage scripts in ``flow/eco`` then apply
+the edits to release 1.1's final top, place the new cells with every
+released cell locked, route the supply-good net on M6 and M7, repair only
+the new nets, and route, fill and extract. The ECO has its own sign-off
+configuration (``signoff/mahseer_eco1.toml``) with the top's locked limits, a
+``[frozen]`` table against release 1.1's final top and its own targets: at
+most 60 cells added, at most 10 removed, none moved.
+
 Verification
 ------------
 

@@ -170,14 +170,25 @@ run. ``lookup_mps`` is the lowest slice's accepted descriptors per cycle over
        tables and live copy changed while they are off. The reset hold is
        released on the other ``clk`` parity and with the other range copy
        live in the second wake-up, and the woken slices must give the same
-       results as slices 0 to 3.
-     - D1, D3, D4
+       results as slices 0 to 3. ``LOSS`` stays 0 through both. A
+       ``pwr_sw_good`` pulse shorter than a ``clk`` cycle meets the first
+       power-on after its step 2 and the second during its reload, which
+       must still end, with ``TABLES_VALID`` bits 7:4 at 0 and slice 0's
+       rows unchanged; each sequence is then repeated. After each reload
+       the descriptor offered in an east slice's first ready cycle must be
+       taken and answered. Each round ends with such a pulse in mid-traffic
+       (`Supply-good pulses`_).
+     - D1, D3, D4, E1
    * - power_loss
-     - ``pwr_sw_good`` falls with ``SW_ON`` set while every slice serves.
-       Slices 4 to 7 drive 0 and stay disabled, held and clamped after the
-       supply returns, ``LOSS`` is set and clears on a write of 1, and
-       slices 0 to 3 keep every slot.
-     - R5
+     - A ``pwr_sw_good`` pulse shorter than a ``clk`` cycle in mid-traffic
+       (`Supply-good pulses`_). Then steps 1 and 2 of the power-on sequence
+       and the clamps opened, and ``pwr_sw_good`` falls for 200 ns with
+       ``SW_ON`` set. Slices 4 to 7 drive 0 at once and stay disabled,
+       held and clamped after the supply returns, ``LOSS`` is set and clears
+       on a write of 1, and slices 0 to 3 keep every slot. Last,
+       ``pwr_sw_good`` falls while ``rst_n`` is held, which records nothing:
+       every register reads its reset value after the release.
+     - R5, E1
    * - apb_errors
      - Reset values, every slverr case of Mahseer-GPL interface, section
        "Registers" (addresses that are not registers or not aligned, writes
@@ -195,6 +206,37 @@ run. ``lookup_mps`` is the lowest slice's accepted descriptors per cycle over
        "Counterexamples", on slices 0 to 3, and a lookup of both sides of
        every range boundary that the run writes. See `Model cases`_.
      - D1, D2, R2, range boundaries
+
+Supply-good pulses
+------------------
+
+Release 1.2's bench is release 1.1's with the cases of ECO 1; it stands in
+the ECO's patch (``eco/eco1.patch``), which make applies to a copy of the
+sources, and it runs in the ECO's sign-off (``make eco-function`` for the
+bench alone). The rows above marked E1 describe it. Five ``pwr_sw_good`` pulses with ``SW_ON`` set, each shorter than a ``clk``
+cycle, test that any fall that closes the east clamps is recorded as a loss
+(Mahseer-GPL design review, E1). Three come in mid-traffic with every slice
+serving: from 300 ps to 20 ps before a rising ``clk`` edge, from 20 ps before
+an edge to 300 ps after it, and from 10 ps to 400 ps after an edge. A
+mid-cycle pulse meets step 2 of a power-on and one that ends 50 ps before an
+edge meets a reload. After each, ``desc4_ready`` to ``desc7_ready`` and
+``res4_valid`` to ``res7_valid`` must be 0 1 ps after the fall, the east
+result fields and ``scan_out[31:16]`` 0 from 2 ns after it, and all of them
+stay 0, judged at every change, until the clamps are opened again.
+``POWER`` must read 0x301, ``CLAMP`` and ``RESET_HOLD`` 0xF0, ``UPDATE_EN``
+and ``TABLES_VALID`` 0x0F and ``LOOKUP_EN`` its west bits, a lookup enable of
+the east slices is refused, and each west slice that serves takes a
+descriptor in every slot of the two frames around the pulse. The bench has
+no delays, so the 2 ns bound of the interface and the order in which ready
+and valid close before the fields are not seen here; the flat timing report
+gives them.
+
+On release 1.1's RTL every check of ``POWER`` and the forced bits fails
+after the pulses that span no ``clk`` edge, and after every fall with the
+clamps open the east outputs are not held at 0, since the forced clamps close
+four cycles after the fall or not at all. The pulse across an edge and the
+200 ns fall are recorded there as loss. ``scan_out[31:16]`` stayed 0 in functional mode
+throughout the runs, so its check met no other value in this bench.
 
 Model cases
 -----------
@@ -308,6 +350,13 @@ model_cases  30              3.0
 total        372             33.7
 ===========  ==============  ===========
 
+The supply-good pulses of release 1.2 lengthen the power run to 78 us and
+the power_loss run to 10 us of simulated time. On a heavily loaded machine,
+one after the other, the twelve runs took 33.1 s with them and 30.1 s
+without them in ``signoff run signoff/mahseer.toml --only bench`` on the same
+RTL; the power run took 6.6 s against 4.7 s and the power_loss run 1.4 s
+against 0.9 s.
+
 Checks beyond the bench
 -----------------------
 
@@ -324,6 +373,21 @@ Check                           What it shows
                                 unknown, every output and always-on register equals
                                 that of a twin whose east slices keep power, and
                                 slices 0 to 3 serve at full rate.
+``make eco-fourstate``          The four-state runs above on the ECO's patched copy
+                                and netlists, and ``fourstate-loss``: with VDD_SW
+                                collapsing at the instant ``pwr_sw_good`` falls in
+                                mid-traffic, no chip output is unknown, the east
+                                outputs and ``scan_out[31:16]`` are 0, always-on
+                                registers equal a twin's, and slices 0 to 3 serve at
+                                full rate; it fails on release 1.1's RTL.
+                                ``fourstate-loss-netlist`` and ``-final`` run it on
+                                the ECO's synthesized and final netlists.
+``make eco-flat-timing``        With the clear arcs enabled, the fall of
+                                ``pwr_sw_good`` reaches all 260 east outputs within
+                                1.5 ns at SS, and in each east group ready and valid
+                                close before the fields by more than a receiving
+                                flop's setup and hold window, at SS and FF; it fails
+                                on release 1.1's top (``check-assertion-path-bad``).
 ``make slice-scan-shift``,      A pattern shifts bit for bit through every chain of
 ``make mahseer-scan-shift``     the final netlists, and with ``pwr_sw_good`` at 0 the
                                 east chains read their clamp value.

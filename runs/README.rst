@@ -170,6 +170,16 @@ means that the run did not reach the stage that gives the figure.
      - 0
      - 29,593 cells, 79.8%
      - fec9bda
+   * - 2026-12-21-eco1
+     - top, ECO 1
+     - trial on release 1.1's layout, every sign-off check but levels (a copied slice run) passes
+     - clk +73.7 (extracted)
+     - 0
+     - +6.0 (FF)
+     - --
+     - 0
+     - 29,643 cells (50 added, 0 removed)
+     - 970d73c
 
 Overflow is that of the global route estimate at the end of placement. The
 top's estimate needed nine rounds to clear 577 overflowing edges, all at the
