@@ -264,7 +264,9 @@ ECO 1: east clamps close at once on a supply loss (release 1.2)
 E1 to E4 come from a review of the plan's section on ECO 1 before the
 ECO was built, against the requirements, the plan and release 1.1's
 interface, integration notes, RTL of the clamps, synchronizers and
-registers, and constraints. The figures below come from the ECO's trial
+registers, and constraints. E5 was found after the ECO's trial build, by
+following a short pulse through the patched RTL, and was then seen in the
+four-state glitch run on the trial's synthesized netlist. The figures below come from the ECO's trial
 build on release 1.1's layout (runs record 2026-12-21-eco1).
 
 .. list-table::
@@ -301,7 +303,8 @@ build on release 1.1's layout (runs record 2026-12-21-eco1).
        flops for about 1.4 ns until the forced bit arrives four edges after
        the fall.
      - ``power_ok`` also closes the ``scan_out`` clamps in functional mode
-       (``u_scan_gate``); test mode is unchanged.
+       (``u_scan_gate``), through the port synchronizer since E5; test
+       mode is unchanged.
      - the four-state loss run (``make eco-fourstate``, run supply_loss_tb,
        on the patched RTL, the synthesized and the final netlist, and
        failing on release 1.1's RTL); the assertion path report to all 260
@@ -338,6 +341,26 @@ build on release 1.1's layout (runs record 2026-12-21-eco1).
      - ``make eco-flat-timing``: each group's latest ready or valid close
        against its earliest field close (trial: margins 216.6 to 254.5 ps
        at SS and 93.3 to 108.5 ps at FF over a window of 23.3 and 16.3 ps)
+   * - E5
+     - medium
+     - The fix of E2 took ``power_ok`` itself into the ``scan_out`` clamps.
+       After a ``pwr_sw_good`` low pulse within one ``clk`` cycle,
+       ``power_ok`` rises two edges after the pin, before the forced
+       ``CLAMP`` bit reaches the group's enable register four to five edges
+       after the fall, so the 16 east ``scan_out`` bits reopened for two to
+       three cycles and showed the chains' last flops, unknown after a
+       supply dip, while the interface has the clamps closed.
+     - ``u_scan_gate`` takes the group's port enable (``ports_open``) in
+       place of ``power_ok``: ``power_ok`` clears it at once, and it opens
+       again seven edges after ``power_ok`` rises, after the forced bit
+       has closed the group.
+     - the four-state glitch run (``make eco-fourstate``, run
+       supply_loss_tb +glitch: ``pwr_sw_good`` and VDD_SW drop together
+       for 0.6 ns within one cycle and return): it failed on the trial
+       build's synthesized netlist with ``scan_out[31:16]`` at values other
+       than 0 in both copies, passes on the fixed RTL and netlists, and
+       fails on release 1.1's RTL. In the RTL the slice's ``scan_out`` is
+       tied to 0, so only the netlist runs see this case.
 
 The review also found to hold: the assertion path's estimate (about 1 ns at
 SS); recovery and removal of the port synchronizers from ``power_ok``;

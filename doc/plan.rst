@@ -842,8 +842,10 @@ The change
    ``POWER.SW_ON`` is 1 (review E1).
 3. Each east clamp group's port synchronizer is cleared by ``rst_n`` AND
    ``power_ok`` (``u_reset_gate``).
-4. The group's ``scan_out`` clamps take ``power_ok`` too in functional mode
-   (``u_scan_gate``); test mode is unchanged (review E2).
+4. The group's ``scan_out`` clamps take ``power_ok`` too in functional mode,
+   through the port synchronizer's output ``ports_open`` (``u_scan_gate``),
+   so that after a short low pulse they stay closed until the forced
+   ``CLAMP`` bit arrives; test mode is unchanged (review E2 and E5).
 5. ``desc_ready`` and ``res_valid`` close from the port enable through one
    gate (``u_handshake_gate``), and the fields through the late-closing
    enable ``u_late_close``: ``ports_open`` OR ``ports_open`` delayed by two
@@ -868,7 +870,9 @@ margin. The release edge of ``power_ok`` is timed as recovery and removal in
 ``clk`` at the port synchronizers, like the other synchronizers. The paths
 through the delayed input of the late-closing OR carry no ``clk``-launched
 transition and are cut in the ECO's constraints (``constraints/eco1``), with
-the reason written there.
+the reason written there. That reason, that a group's ``ports_open`` falls
+only while its synchronizer is cleared, is proved on the synchronizer as the
+group builds it (``make eco-late-close-proof``).
 
 Structure
 ~~~~~~~~~

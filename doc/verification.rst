@@ -238,6 +238,54 @@ four cycles after the fall or not at all. The pulse across an edge and the
 200 ns fall are recorded there as loss. ``scan_out[31:16]`` stayed 0 in functional mode
 throughout the runs, so its check met no other value in this bench.
 
+ECO 1 mutants
+-------------
+
+``make eco-mutants`` (``tests/mutants/eco1_mutants.py`` in the ECO's patch)
+applies each of 17 hand-written mutants of the changed modules to a copy of
+the patched RTL: the supply-good synchronizer and its use in the registers
+and the four clamp groups, the reset, handshake, field and scan enable gates,
+the late-closing enable and the enable gate cell. For each it builds the
+top's bench in a two-state simulation without delays, as sign-off's bench
+check builds it, and runs the bench runs listed for it (power_loss and
+power, and reset_clk where ``rst_n`` is mutated). If none fails, it runs the
+four-state supply-loss run and the power-off run with ``+supply_first``, and
+if both pass too, a unit bench of the
+supply-good synchronizer (``tests/mutants/power_sync_tb.sv``), which reads
+``power_ok`` inside the top and checks that it falls at once with the pin,
+rises at the second ``clk`` edge after it, survives a 0.25 ns pulse for one
+edge and follows the pin at once in test mode. The unmutated RTL must pass
+every step first. The runner passes only when each mutant is caught or is
+listed as equivalent in a simulation without delays, with its reason.
+
+A first run of the runner, before the power-off run with ``+supply_first``
+and the unit bench were added, left four mutants uncaught: the two that
+leave ``CLAMP`` out of a group's ready and valid or of its fields, since the
+registers turn an east slice's lookups off with its ``CLAMP`` bit and the
+only remaining case, VDD_SW falling before ``pwr_sw_good`` in a requested
+power-off, was in no run; the one-stage synchronizer, whose only visible
+difference is a ``power_ok`` one edge early, which the bench's register
+reads cannot resolve; and the synchronizer without its test bypass, since
+no run uses test mode. The two added steps catch them.
+
+Three mutants are listed so: the handshake enable taken from the
+late-closing enable, the late-closing OR made an AND, and the fields' clamps
+taken from the handshake enable. Without delays the late-closing enable
+equals the port enable at every instant, so each of them changes only the
+order in which ready, valid and the fields close, which the flat timing
+report measures on the layout (``make eco-flat-timing``); it is not run on
+mutants. The release run record gives the runner's table.
+
+The constraints of ECO 1 cut the paths through the late-closing OR's
+delayed input in functional modes, because a group's ``ports_open`` never
+falls at a ``clk`` edge. ``make eco-late-close-proof``
+(``tests/proofs/late_close_proof.sv``) proves that with SymbiYosys's
+property-directed engine on the port synchronizer as a group builds it
+(seven stages, ``test_mode`` at 0): after the first clear, its output falls
+only while its clear input is 0. Its bad input puts the plain two-stage data
+synchronizer in its place, whose output falls at a ``clk`` edge, and the
+proof must fail there.
+
 Model cases
 -----------
 
@@ -382,6 +430,26 @@ Check                           What it shows
                                 full rate; it fails on release 1.1's RTL.
                                 ``fourstate-loss-netlist`` and ``-final`` run it on
                                 the ECO's synthesized and final netlists.
+                                ``fourstate-glitch`` (and ``-netlist``, ``-final``)
+                                runs the same bench with ``pwr_sw_good`` and VDD_SW
+                                dropping together for 0.6 ns within one cycle and
+                                returning with the east slices unknown: the east
+                                outputs and ``scan_out[31:16]`` stay 0 and no chip
+                                output is unknown (design review E5); it fails on
+                                release 1.1's RTL. The RTL ties the slice's
+                                ``scan_out`` to 0, so only the netlist runs see the
+                                chains there.
+                                ``fourstate-supply-first`` runs the power-off
+                                bench with a requested power-off that drops VDD_SW
+                                10 ns before ``pwr_sw_good``, so that ``CLAMP`` alone
+                                holds the east outputs at 0 over the unknown slices;
+                                the mutants that leave ``CLAMP`` out of a group's
+                                enables are its bad inputs.
+``make eco-mutants``            Mutants of the modules that the ECO changed, on the
+                                patched RTL (see `ECO 1 mutants`_); its bad input is
+                                a harmless edit listed as a mutant to catch.
+``make eco-late-close-proof``   The proof that the late-close false path rests on
+                                (see `ECO 1 mutants`_), and its bad input.
 ``make eco-flat-timing``        With the clear arcs enabled, the fall of
                                 ``pwr_sw_good`` reaches all 260 east outputs within
                                 1.5 ns at SS, and in each east group ready and valid

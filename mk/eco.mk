@@ -165,10 +165,10 @@ eco-signoff: eco-route-all $(TOP)/bump_sources.toml
 # released slice. They read the layouts and the ECO's sign-off run as they
 # stand, as the released top's checks do.
 .PHONY: eco-checks eco-check eco-clamp-check eco-slvt eco-scan-shift eco-hold-buffers eco-chip-drop \
-  eco-fourstate eco-ir-maps
+  eco-fourstate eco-ir-maps eco-mutants eco-late-close-proof
 ECO_SIGNOFF := $(BUILD)/signoff/mahseer_eco1.full
 eco-checks: eco-check eco-clamp-check eco-slvt eco-scan-shift eco-hold-buffers eco-chip-drop eco-ir-maps \
-  eco-fourstate eco-flat-timing check-assertion-path-bad
+  eco-fourstate eco-mutants eco-late-close-proof eco-flat-timing check-assertion-path-bad
 
 # Floorplan, scan and supply targets of the final layout
 # The chains are traced on a placed layout only, before repairs put buffers
@@ -228,9 +228,19 @@ eco-chip-drop:
 ECO_CHECKS_MAKE = $(MAKE) -C $(ECO_SRC) BUILD=$(abspath $(ECO))/checks SLICE=$(abspath $(SLICE)) \
   TOP=$(abspath $(ECO)) -o $(abspath $(ECO))/1_synth.v -o $(abspath $(ECO))/6_final.odb \
   -o $(abspath $(SLICE))/6_final.odb -o $(abspath $(HANDOFF))/mahseer_slice.v
-# The supply-loss run must fail on release 1.1's RTL, the files of this
-# checkout's design.json.
+# The supply-loss and glitch runs must fail on release 1.1's RTL, the files
+# of this checkout's design.json.
 ECO_FOURSTATE := fourstate fourstate-reset-netlist fourstate-power-off-netlist fourstate-reset-final \
-  fourstate-power-off-final fourstate-loss fourstate-loss-netlist fourstate-loss-final
+  fourstate-power-off-final fourstate-loss fourstate-loss-netlist fourstate-loss-final \
+  fourstate-glitch fourstate-glitch-netlist fourstate-glitch-final fourstate-supply-first
 eco-fourstate: $(ECO_SRC)/design.json
 	$(ECO_CHECKS_MAKE) BASE_RTL_FILES="$(abspath $(FOURSTATE_RTL))" $(ECO_FOURSTATE)
+
+# The mutants of the modules that the ECO changed, run by make in the
+# patched copy on its RTL and bench, and the runner's bad input
+eco-mutants: $(ECO_SRC)/design.json
+	$(ECO_CHECKS_MAKE) eco-mutants eco-mutants-bad
+
+# The proof that the late-close false path rests on, and its bad input
+eco-late-close-proof: $(ECO_SRC)/design.json
+	$(ECO_CHECKS_MAKE) late-close-proof late-close-proof-bad
