@@ -303,8 +303,7 @@ build on release 1.1's layout (runs record 2026-12-21-eco1).
        flops for about 1.4 ns until the forced bit arrives four edges after
        the fall.
      - ``power_ok`` also closes the ``scan_out`` clamps in functional mode
-       (``u_scan_gate``), through the port synchronizer since E5; test
-       mode is unchanged.
+       (``u_scan_gate``); test mode is unchanged.
      - the four-state loss run (``make eco-fourstate``, run supply_loss_tb,
        on the patched RTL, the synthesized and the final netlist, and
        failing on release 1.1's RTL); the assertion path report to all 260
@@ -343,24 +342,31 @@ build on release 1.1's layout (runs record 2026-12-21-eco1).
        at SS and 93.3 to 108.5 ps at FF over a window of 23.3 and 16.3 ps)
    * - E5
      - medium
-     - The fix of E2 took ``power_ok`` itself into the ``scan_out`` clamps.
-       After a ``pwr_sw_good`` low pulse within one ``clk`` cycle,
-       ``power_ok`` rises two edges after the pin, before the forced
-       ``CLAMP`` bit reaches the group's enable register four to five edges
-       after the fall, so the 16 east ``scan_out`` bits reopened for two to
-       three cycles and showed the chains' last flops, unknown after a
-       supply dip, while the interface has the clamps closed.
-     - ``u_scan_gate`` takes the group's port enable (``ports_open``) in
-       place of ``power_ok``: ``power_ok`` clears it at once, and it opens
-       again seven edges after ``power_ok`` rises, after the forced bit
-       has closed the group.
+     - The fix of E2 took ``power_ok`` into the ``scan_out`` clamps, and
+       the two-stage synchronizer let ``power_ok`` rise two edges after the
+       pin. After a ``pwr_sw_good`` low pulse within one ``clk`` cycle that
+       came before the forced ``CLAMP`` bit reached the group's enable
+       register, six edges after the fall, so the 16 east ``scan_out`` bits
+       reopened for up to four cycles and showed the chains' last flops,
+       unknown after a supply dip, while the interface has the clamps
+       closed.
+     - The supply-good synchronizer has seven stages, so ``power_ok``
+       rises seven edges after the pin, a cycle after the forced bit has
+       closed every group. A first fix took the group's port enable
+       (``ports_open``) into ``u_scan_gate`` instead; it kept the scan
+       outputs closed, but the port synchronizers stand at the east edge
+       and the scan clamps in the spine, and the assertion path to
+       ``scan_out[30]`` came out at 1654.5 ps at SS, beyond the ECO's
+       1.5 ns.
      - the four-state glitch run (``make eco-fourstate``, run
        supply_loss_tb +glitch: ``pwr_sw_good`` and VDD_SW drop together
        for 0.6 ns within one cycle and return): it failed on the trial
        build's synthesized netlist with ``scan_out[31:16]`` at values other
-       than 0 in both copies, passes on the fixed RTL and netlists, and
-       fails on release 1.1's RTL. In the RTL the slice's ``scan_out`` is
-       tied to 0, so only the netlist runs see this case.
+       than 0 in both copies, and fails on release 1.1's RTL. In the RTL
+       the slice's ``scan_out`` is tied to 0, so only the netlist runs see
+       this case. The synchronizer's unit bench checks the rise at the
+       seventh edge, and the mutant with two stages must be caught
+       (``make eco-mutants``).
 
 The review also found to hold: the assertion path's estimate (about 1 ns at
 SS); recovery and removal of the port synchronizers from ``power_ok``;

@@ -242,7 +242,7 @@ ECO 1 mutants
 -------------
 
 ``make eco-mutants`` (``tests/mutants/eco1_mutants.py`` in the ECO's patch)
-applies each of 17 hand-written mutants of the changed modules to a copy of
+applies each of 18 hand-written mutants of the changed modules to a copy of
 the patched RTL: the supply-good synchronizer and its use in the registers
 and the four clamp groups, the reset, handshake, field and scan enable gates,
 the late-closing enable and the enable gate cell. For each it builds the
@@ -253,8 +253,8 @@ four-state supply-loss run and the power-off run with ``+supply_first``, and
 if both pass too, a unit bench of the
 supply-good synchronizer (``tests/mutants/power_sync_tb.sv``), which reads
 ``power_ok`` inside the top and checks that it falls at once with the pin,
-rises at the second ``clk`` edge after it, survives a 0.25 ns pulse for one
-edge and follows the pin at once in test mode. The unmutated RTL must pass
+rises at the seventh ``clk`` edge after it, also after a 0.25 ns pulse, and
+follows the pin at once in test mode. The unmutated RTL must pass
 every step first. The runner passes only when each mutant is caught or is
 listed as equivalent in a simulation without delays, with its reason.
 
@@ -264,9 +264,11 @@ leave ``CLAMP`` out of a group's ready and valid or of its fields, since the
 registers turn an east slice's lookups off with its ``CLAMP`` bit and the
 only remaining case, VDD_SW falling before ``pwr_sw_good`` in a requested
 power-off, was in no run; the one-stage synchronizer, whose only visible
-difference is a ``power_ok`` one edge early, which the bench's register
+difference is an early rise of ``power_ok``, which the bench's register
 reads cannot resolve; and the synchronizer without its test bypass, since
-no run uses test mode. The two added steps catch them.
+no run uses test mode. The two added steps catch them. The synchronizer has
+had seven stages since (design review E5), and a mutant with the two stages
+of the first plan joined the list.
 
 Three mutants are listed so: the handshake enable taken from the
 late-closing enable, the late-closing OR made an AND, and the fields' clamps

@@ -155,7 +155,7 @@ $(ECO)/mahseer_routed.png: $(ECO)/6_final.odb flow/picture.tcl
 eco: eco-signoff
 eco-route-all: $(ECO)/6_final.gds eco-routed-picture eco-handoff $(ECO)/design.json
 eco-signoff: eco-route-all $(TOP)/bump_sources.toml
-	@diff <(grep '"M9"' $(TOP)/bump_sources.toml) <(grep '"M9"' signoff/mahseer_eco1.toml) > /dev/null || \
+	@diff <(grep '^ *\["M9"' $(TOP)/bump_sources.toml) <(grep '^ *\["M9"' signoff/mahseer_eco1.toml) > /dev/null || \
 	  { echo "eco-signoff: power sources of signoff/mahseer_eco1.toml differ from $(TOP)/bump_sources.toml"; exit 1; }
 	signoff run signoff/mahseer_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mahseer_eco1.full
 
