@@ -349,10 +349,15 @@ build on release 1.1's layout (runs record 2026-12-21-eco1).
        register, six edges after the fall, so the 16 east ``scan_out`` bits
        reopened for up to four cycles and showed the chains' last flops,
        unknown after a supply dip, while the interface has the clamps
-       closed.
-     - The supply-good synchronizer has seven stages, so ``power_ok``
-       rises seven edges after the pin, a cycle after the forced bit has
-       closed every group. A first fix took the group's port enable
+       closed. The ready, valid and field clamps stay closed, since the
+       port synchronizer holds them seven edges more.
+     - The supply-good synchronizer has six stages, so ``power_ok`` rises
+       six edges after the pin, and the scan gate also takes ``open_next``,
+       the input of the group's scan enable register, which carries the
+       forced bit five edges after the fall: the scan outputs close a cycle
+       before ``power_ok`` can rise. Seven stages alone would have given
+       the same order with ``power_ok``, but 62 added cells. A first fix
+       took the group's port enable
        (``ports_open``) into ``u_scan_gate`` instead; it kept the scan
        outputs closed, but the port synchronizers stand at the east edge
        and the scan clamps in the spine, and the assertion path to
@@ -364,9 +369,11 @@ build on release 1.1's layout (runs record 2026-12-21-eco1).
        build's synthesized netlist with ``scan_out[31:16]`` at values other
        than 0 in both copies, and fails on release 1.1's RTL. In the RTL
        the slice's ``scan_out`` is tied to 0, so only the netlist runs see
-       this case. The synchronizer's unit bench checks the rise at the
-       seventh edge, and the mutant with two stages must be caught
-       (``make eco-mutants``).
+       this case; the run holds the east slices' ``scan_out`` unknown after
+       the dip, so that the RTL runs see it too. The synchronizer's unit
+       bench checks the rise at the sixth edge, and the mutants with two
+       stages and without ``open_next`` must be caught (``make
+       eco-mutants``).
 
 The review also found to hold: the assertion path's estimate (about 1 ns at
 SS); recovery and removal of the port synchronizers from ``power_ok``;

@@ -552,9 +552,9 @@ the power-on sequence above. Slices 0 to 3 are not affected.
 Release 1.2 closes the east clamps at once when ``pwr_sw_good`` falls:
 
 * A supply-good synchronizer beside the pin drives ``power_ok``, which falls
-  asynchronously with ``pwr_sw_good`` and rises seven ``clk`` edges after
-  it, after the forced ``CLAMP`` bits of a loss have reached the clamp
-  groups. ``power_ok`` resets each east clamp group's port synchronizer
+  asynchronously with ``pwr_sw_good`` and rises six ``clk`` edges after
+  it, after the forced ``CLAMP`` bits of a loss have closed the east
+  ``scan_out`` clamps. ``power_ok`` resets each east clamp group's port synchronizer
   together with ``rst_n``, and closes the group's ``scan_out`` clamps too in
   functional mode. All 260 east outputs (``desc4_ready`` to
   ``desc7_ready``, the ``res4`` to ``res7`` ports and ``scan_out`` 16 to 31)

@@ -832,23 +832,26 @@ The change
 ~~~~~~~~~~
 
 1. A supply-good synchronizer ``u_power_sync`` in PD_TOP beside the
-   ``pwr_sw_good`` pin: a ``mahseer_rst_sync`` of seven stages
+   ``pwr_sw_good`` pin: a ``mahseer_rst_sync`` of six stages
    (asynchronous assertion, synchronous release, bypassed by
    ``test_mode``). Its output ``power_ok`` falls at once with the pin and
-   rises seven ``clk`` edges after it. A loss reaches the clamp groups'
-   enable registers as the forced ``CLAMP`` bit six edges after the fall
-   (the registers' synchronizer, the registers and the spine's two
-   broadcast stages), so after a low pulse shorter than a cycle
-   ``power_ok`` stays low until that bit has closed every east clamp
-   (review E5). Two stages, as first planned, let it rise before.
+   rises six ``clk`` edges after it. A loss reaches the clamp groups as the
+   forced ``CLAMP`` bit on ``open_next`` five edges after the fall (the
+   registers' synchronizer, the registers and the spine's two broadcast
+   stages), so after a low pulse shorter than a cycle ``power_ok`` stays
+   low until that bit has closed the ``scan_out`` clamps (review E5). Two
+   stages, as first planned, let it rise before.
 2. The registers keep their two-stage ``mahseer_sync``, fed from
    ``power_ok`` instead of the pin, so that every fall that closes the
    clamps is seen as a clean low cycle and recorded as a loss when
    ``POWER.SW_ON`` is 1 (review E1).
 3. Each east clamp group's port synchronizer is cleared by ``rst_n`` AND
    ``power_ok`` (``u_reset_gate``).
-4. The group's ``scan_out`` clamps take ``power_ok`` too in functional mode
-   (``u_scan_gate``); test mode is unchanged (review E2).
+4. The group's ``scan_out`` clamps take ``power_ok`` too in functional mode,
+   and ``open_next``, the input of their enable register, so that the
+   forced bit closes them a cycle before the register does
+   (``u_scan_gate``, a three-input AND); test mode is unchanged (review E2
+   and E5).
 5. ``desc_ready`` and ``res_valid`` close from the port enable through one
    gate (``u_handshake_gate``), and the fields through the late-closing
    enable ``u_late_close``: ``ports_open`` OR ``ports_open`` delayed by two

@@ -242,18 +242,18 @@ ECO 1 mutants
 -------------
 
 ``make eco-mutants`` (``tests/mutants/eco1_mutants.py`` in the ECO's patch)
-applies each of 18 hand-written mutants of the changed modules to a copy of
+applies each of 19 hand-written mutants of the changed modules to a copy of
 the patched RTL: the supply-good synchronizer and its use in the registers
 and the four clamp groups, the reset, handshake, field and scan enable gates,
 the late-closing enable and the enable gate cell. For each it builds the
 top's bench in a two-state simulation without delays, as sign-off's bench
 check builds it, and runs the bench runs listed for it (power_loss and
 power, and reset_clk where ``rst_n`` is mutated). If none fails, it runs the
-four-state supply-loss run and the power-off run with ``+supply_first``, and
-if both pass too, a unit bench of the
+four-state supply-loss run, the same with ``+glitch`` and the power-off run
+with ``+supply_first``, and if those pass too, a unit bench of the
 supply-good synchronizer (``tests/mutants/power_sync_tb.sv``), which reads
 ``power_ok`` inside the top and checks that it falls at once with the pin,
-rises at the seventh ``clk`` edge after it, also after a 0.25 ns pulse, and
+rises at the sixth ``clk`` edge after it, also after a 0.25 ns pulse, and
 follows the pin at once in test mode. The unmutated RTL must pass
 every step first. The runner passes only when each mutant is caught or is
 listed as equivalent in a simulation without delays, with its reason.
@@ -266,9 +266,10 @@ only remaining case, VDD_SW falling before ``pwr_sw_good`` in a requested
 power-off, was in no run; the one-stage synchronizer, whose only visible
 difference is an early rise of ``power_ok``, which the bench's register
 reads cannot resolve; and the synchronizer without its test bypass, since
-no run uses test mode. The two added steps catch them. The synchronizer has
-had seven stages since (design review E5), and a mutant with the two stages
-of the first plan joined the list.
+no run uses test mode. The two added steps catch them. Since design review
+E5 the synchronizer has six stages and the scan gate takes ``open_next``;
+the mutants with the first plan's two stages and without ``open_next``
+joined the list.
 
 Three mutants are listed so: the handshake enable taken from the
 late-closing enable, the late-closing OR made an AND, and the fields' clamps
@@ -439,8 +440,9 @@ Check                           What it shows
                                 outputs and ``scan_out[31:16]`` stay 0 and no chip
                                 output is unknown (design review E5); it fails on
                                 release 1.1's RTL. The RTL ties the slice's
-                                ``scan_out`` to 0, so only the netlist runs see the
-                                chains there.
+                                ``scan_out`` to 0, so the run holds the east
+                                slices' ``scan_out`` unknown after the dip in every
+                                build.
                                 ``fourstate-supply-first`` runs the power-off
                                 bench with a requested power-off that drops VDD_SW
                                 10 ns before ``pwr_sw_good``, so that ``CLAMP`` alone

@@ -28,7 +28,7 @@ start = "$build/mahseer/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
 except = ["u_power_sync.stages*"]
-reason = "the seven registers of the new supply-good synchronizer are new sinks of the clk tree, on the leaf nets of the nearest released registers"
+reason = "the six registers of the new supply-good synchronizer are new sinks of the clk tree, on the leaf nets of the nearest released registers"
 
 # The ECO's own targets
 [[goal]]
@@ -1359,7 +1359,7 @@ load_ff = 5.0
 scheme = "reset"
 from = ["rst_n", "bus_rst_n", "presetn", "pwr_sw_good"]
 modes = ["func", "sw_off"]
-reason = "asserted at once and released by a mahseer_rst_sync on the clock of each domain, rst_n by a second one on pclk for the bridge, and pwr_sw_good by the seven-stage supply-good synchronizer on clk"
+reason = "asserted at once and released by a mahseer_rst_sync on the clock of each domain, rst_n by a second one on pclk for the bridge, and pwr_sw_good by the six-stage supply-good synchronizer on clk"
 
 [[crossing]]
 scheme = "other"
