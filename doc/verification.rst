@@ -271,13 +271,20 @@ E5 the synchronizer has six stages and the scan gate takes ``open_next``;
 the mutants with the first plan's two stages and without ``open_next``
 joined the list.
 
-Three mutants are listed so: the handshake enable taken from the
+Four mutants are listed so. Three are the handshake enable taken from the
 late-closing enable, the late-closing OR made an AND, and the fields' clamps
 taken from the handshake enable. Without delays the late-closing enable
 equals the port enable at every instant, so each of them changes only the
 order in which ready, valid and the fields close, which the flat timing
 report measures on the layout (``make eco-flat-timing``); it is not run on
-mutants. The release run record gives the runner's table.
+mutants. The fourth leaves ``open_next`` out of the scan gate. After a
+short pulse the sixth ``clk`` edge then both closes the scan enable
+register and raises ``power_ok``; without delays the gate sees both at once,
+and with delays ``power_ok`` rises through the synchronizer's last stage and
+its buffer tree, hundreds of picoseconds after the register's output falls.
+``open_next`` closes the gate a cycle earlier, so that the design does not
+rest on that order, which neither a simulation without delays nor a timing
+report checks. The release run record gives the runner's table.
 
 The constraints of ECO 1 cut the paths through the late-closing OR's
 delayed input in functional modes, because a group's ``ports_open`` never
