@@ -373,7 +373,7 @@ build on release 1.1's layout (runs record 2026-12-21-eco1).
        the dip, so that the RTL runs see it too. The synchronizer's unit
        bench checks the rise at the sixth edge, and the mutants with two
        stages and without ``open_next`` must be caught (``make
-       eco-mutants``).
+       eco-mutant-runs``).
 
 The review also found to hold: the assertion path's estimate (about 1 ns at
 SS); recovery and removal of the port synchronizers from ``power_ok``;

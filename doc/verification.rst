@@ -241,7 +241,7 @@ throughout the runs, so its check met no other value in this bench.
 ECO 1 mutants
 -------------
 
-``make eco-mutants`` (``tests/mutants/eco1_mutants.py`` in the ECO's patch)
+``make eco-mutant-runs`` (``tests/mutants/eco1_mutants.py`` in the ECO's patch)
 applies each of 19 hand-written mutants of the changed modules to a copy of
 the patched RTL: the supply-good synchronizer and its use in the registers
 and the four clamp groups, the reset, handshake, field and scan enable gates,
@@ -456,7 +456,7 @@ Check                           What it shows
                                 holds the east outputs at 0 over the unknown slices;
                                 the mutants that leave ``CLAMP`` out of a group's
                                 enables are its bad inputs.
-``make eco-mutants``            Mutants of the modules that the ECO changed, on the
+``make eco-mutant-runs``        Mutants of the modules that the ECO changed, on the
                                 patched RTL (see `ECO 1 mutants`_); its bad input is
                                 a harmless edit listed as a mutant to catch.
 ``make eco-late-close-proof``   The proof that the late-close false path rests on

@@ -165,10 +165,10 @@ eco-signoff: eco-route-all $(TOP)/bump_sources.toml
 # released slice. They read the layouts and the ECO's sign-off run as they
 # stand, as the released top's checks do.
 .PHONY: eco-checks eco-check eco-clamp-check eco-slvt eco-scan-shift eco-hold-buffers eco-chip-drop \
-  eco-fourstate eco-ir-maps eco-mutants eco-late-close-proof
+  eco-fourstate eco-ir-maps eco-mutant-runs eco-late-close-proof
 ECO_SIGNOFF := $(BUILD)/signoff/mahseer_eco1.full
 eco-checks: eco-check eco-clamp-check eco-slvt eco-scan-shift eco-hold-buffers eco-chip-drop eco-ir-maps \
-  eco-fourstate eco-mutants eco-late-close-proof eco-flat-timing check-assertion-path-bad
+  eco-fourstate eco-mutant-runs eco-late-close-proof eco-flat-timing check-assertion-path-bad
 
 # Floorplan, scan and supply targets of the final layout
 # The chains are traced on a placed layout only, before repairs put buffers
@@ -237,8 +237,10 @@ eco-fourstate: $(ECO_SRC)/design.json
 	$(ECO_CHECKS_MAKE) BASE_RTL_FILES="$(abspath $(FOURSTATE_RTL))" $(ECO_FOURSTATE)
 
 # The mutants of the modules that the ECO changed, run by make in the
-# patched copy on its RTL and bench, and the runner's bad input
-eco-mutants: $(ECO_SRC)/design.json
+# patched copy on its RTL and bench, and the runner's bad input. The
+# copy's own target is eco-mutants, which this file must not define: the
+# copy reads this file too.
+eco-mutant-runs: $(ECO_SRC)/design.json
 	$(ECO_CHECKS_MAKE) eco-mutants eco-mutants-bad
 
 # The proof that the late-close false path rests on, and its bad input
