@@ -180,6 +180,16 @@ means that the run did not reach the stage that gives the figure.
      - 0
      - 29,643 cells (50 added, 0 removed)
      - 970d73c
+   * - 2026-12-21-eco1-clean
+     - top, ECO 1
+     - clean make signoff with the release bars; slice and released top SIGNOFF PASS, ECO every check but record
+     - clk +73.7 (extracted)
+     - 0
+     - +6.0 (FF)
+     - --
+     - 0
+     - 29,652 cells (59 added, 0 removed)
+     - 4709bd2
 
 Overflow is that of the global route estimate at the end of placement. The
 top's estimate needed nine rounds to clear 577 overflowing edges, all at the
