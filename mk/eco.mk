@@ -22,7 +22,9 @@ $(ECO)/src.sum: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f 2>/dev/null | 
 	$(call stamp)
 
 # A fresh copy with every patch applied, which stops on a patch that does
-# not apply cleanly
+# not apply cleanly, and on a target that the copy's make files define
+# twice: the copy reads this checkout's make includes and the patch's, and
+# make would run one recipe with the other's prerequisites.
 $(ECO_SRC)/design.json: $(ECO)/src.sum
 	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/"; exit 1; }
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
@@ -31,6 +33,8 @@ $(ECO_SRC)/design.json: $(ECO)/src.sum
 	  patch -p1 --forward --batch --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
 	done
 	@if find $(ECO_SRC) -name '*.rej' | grep -q .; then echo "eco: rejected hunks"; exit 1; fi
+	@clash=$$($(MAKE) -C $(ECO_SRC) -n --no-print-directory eco-parse-only 2>&1 | grep 'overriding recipe'); \
+	  if [ -n "$$clash" ]; then echo "$$clash"; echo "eco: the patched copy defines a target twice"; exit 1; fi
 	@touch $@
 
 eco-synth: $(ECO)/1_synth.v
