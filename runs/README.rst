@@ -180,6 +180,16 @@ means that the run did not reach the stage that gives the figure.
      - 0
      - 29,643 cells (50 added, 0 removed)
      - 970d73c
+   * - 2026-12-21-eco1-clean (section "What decided the design")
+     - top, ECO 1
+     - development builds of 81809b6 and 2a3293b on the released layout: the port enable in the scan gate gave an assertion path of 1654.5 ps at SS; seven synchronizer stages gave 62 added cells
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 62 cells added (2a3293b)
+     - 81809b6, 2a3293b
    * - 2026-12-21-eco1-clean
      - top, ECO 1
      - clean make signoff with the release bars; slice and released top SIGNOFF PASS, ECO every check but record
