@@ -200,6 +200,16 @@ means that the run did not reach the stage that gives the figure.
      - 0
      - 29,652 cells (59 added, 0 removed)
      - 4709bd2
+   * - 2026-12-21-release-1.2
+     - top, ECO 1
+     - clean make signoff, release bars, SIGNOFF PASS for the ECO's top, the slice and the released top; every own check passed
+     - clk +73.7 (extracted)
+     - 0
+     - +6.0 (FF)
+     - --
+     - 0
+     - 29,652 cells (59 added, 0 removed)
+     - 31f8683
 
 Overflow is that of the global route estimate at the end of placement. The
 top's estimate needed nine rounds to clear 577 overflowing edges, all at the
