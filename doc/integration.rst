@@ -309,8 +309,9 @@ To turn it on:
 In release 1.2 the east clamps close at once when ``pwr_sw_good`` falls:
 all 260 east outputs are at 0 within 1.5 ns at the slow corner (1263.2 ps
 in release 1.2's release run, runs record 2026-12-21-release-1.2), ready
-and valid ahead of the result fields. The regulator must hold VDD_SW for at least 2 ns after it
-lowers ``pwr_sw_good``, and keep ``pwr_sw_good`` low for at least 0.2 ns.
+and valid ahead of the result fields. The regulator must hold VDD_SW for
+at least 2 ns after it lowers ``pwr_sw_good``, and keep ``pwr_sw_good`` low
+for at least 0.2 ns.
 Release 1.1 closed the forced clamps four ``clk`` cycles after the fall and
 needed 20 ns. A receiver of an east result that samples while the ports
 close sees a whole result or none; a receiver of a west result at the

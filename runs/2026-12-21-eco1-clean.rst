@@ -218,4 +218,5 @@ On the same build folder, after the run:
 
 Release 1.2 still needs one clean ``make -k signoff
 SIGNOFF_FLAGS=--release`` of a commit that carries the recorded figures and
-the renamed mutant step.
+the renamed mutant step. That run is 2026-12-21-release-1.2, on commit
+31f8683.
