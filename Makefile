@@ -386,7 +386,7 @@ $(TOP)/3_2_scan_stitch.odb: $(TOP)/3_2_scan_stitch.sum
 	$(TOP_ENV) $(call layout,mahseer,scan_stitch,3_2_scan_stitch)
 
 $(TOP)/3_3_place_detail.sum: $(TOP)/3_2_scan_stitch.odb $(TOP_SDC_INPUTS) flow/common.tcl \
-    flow/mahseer/settings.tcl flow/mahseer/place_detail.tcl $(LAYOUT_HOOKS) FORCE
+    flow/mahseer/settings.tcl flow/mahseer/place_detail.tcl flow/mahseer/scan_close.tcl $(LAYOUT_HOOKS) FORCE
 	$(call stamp,$(TOP_SDC))
 $(TOP)/3_3_place_detail.odb: $(TOP)/3_3_place_detail.sum
 	$(TOP_ENV) $(call layout,mahseer,place_detail,3_3_place_detail)
@@ -403,7 +403,7 @@ slice_insertion = $(shell sed -n 's/^flow: $(1) view: clk mean arrival at the re
 mahseer-cts: $(TOP)/4_1_cts.odb
 
 $(TOP)/4_1_cts.sum: $(TOP)/3_3_place_detail.odb $(SLICE_VIEWS) $(HANDOFF)/mahseer_slice_ff.lib \
-    $(TOP_SDC_INPUTS) flow/common.tcl flow/mahseer/settings.tcl flow/mahseer/cts.tcl $(LAYOUT_HOOKS) FORCE
+    $(TOP_SDC_INPUTS) flow/common.tcl flow/mahseer/settings.tcl flow/mahseer/cts.tcl flow/mahseer/scan_close.tcl $(LAYOUT_HOOKS) FORCE
 	$(call stamp,$(TOP_SDC))
 $(TOP)/4_1_cts.odb: $(TOP)/4_1_cts.sum
 	@test -n "$(call slice_insertion,ss)" -a -n "$(call slice_insertion,ff)" || \
@@ -414,7 +414,7 @@ $(TOP)/4_1_cts.odb: $(TOP)/4_1_cts.sum
 mahseer-route-global: $(TOP)/5_1_route_global.odb
 
 $(TOP)/5_1_route_global.sum: $(TOP)/4_1_cts.odb $(TOP_SDC_INPUTS) flow/common.tcl \
-    flow/mahseer/settings.tcl flow/mahseer/route_global.tcl $(LAYOUT_HOOKS) FORCE
+    flow/mahseer/settings.tcl flow/mahseer/route_global.tcl flow/mahseer/scan_close.tcl $(LAYOUT_HOOKS) FORCE
 	$(call stamp,$(TOP_SDC))
 $(TOP)/5_1_route_global.odb: $(TOP)/5_1_route_global.sum
 	$(TOP_ROUTE_ENV) $(call layout,mahseer,route_global,5_1_route_global)

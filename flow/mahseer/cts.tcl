@@ -3,8 +3,10 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(LAYOUT_HOOKS)
 source $::env(FLOW_DIR)/mahseer/settings.tcl
+source $::env(FLOW_DIR)/mahseer/scan_close.tcl
 
 read_stage_corners 3_3_place_detail
+bound_scan_close
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Build the trees
@@ -27,6 +29,7 @@ proc build_top_tree {latency buffers} {
   build_clock_tree $buffers BUFx12_ASAP7_75t_SL
   set ::clock_tree_built 1
   read_checked_sdc $::env(SDC_FILE)
+  bound_scan_close
   estimate_parasitics -placement
 }
 

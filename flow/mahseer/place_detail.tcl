@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(LAYOUT_HOOKS)
 source $::env(FLOW_DIR)/mahseer/settings.tcl
+source $::env(FLOW_DIR)/mahseer/scan_close.tcl
 
 read_stage 3_2_scan_stitch
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -48,6 +49,34 @@ foreach name $switched_slices {
   }
 }
 flow_step "$moved clamps moved beside their slice pins"
+
+# Move each scan clamp enable beside its clamps
+# The placer pulls the scan gate and its test select towards the south
+# pins, since test_mode and pwr_sw_good reach them from there, and the
+# supply-good close of the scan outputs then runs up and down the die
+# twice. Beside the clamps, it runs up to the slice's scan pins once.
+set enables 0
+foreach unit $switched_units {
+  set clamps [lmap index {0 1 2 3} {$block findInst "$unit.gen_scan_cell\\\[$index\\\].u_cell.u_and"}]
+  if {"NULL" in $clamps} {
+    flow_fail "$unit has no four scan clamps"
+  }
+  set x [tcl::mathfunc::min {*}[lmap clamp $clamps {lindex [$clamp getLocation] 0}]]
+  set y [tcl::mathfunc::min {*}[lmap clamp $clamps {lindex [$clamp getLocation] 1}]]
+  foreach name [list $unit.u_scan_gate $unit.u_scan_select.u_select $unit.u_scan_select.u_invert] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      flow_fail "$name is missing"
+    }
+    set x [expr {$x - [[$inst getMaster] getWidth]}]
+    $inst setLocation $x $y
+    incr enables
+  }
+}
+flow_step "$enables scan clamp enable cells moved beside their clamps"
+
+# Bound the close of the east scan outputs
+bound_scan_close
 
 # Repair and legalize
 estimate_parasitics -placement

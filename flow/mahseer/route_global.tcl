@@ -3,9 +3,11 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(LAYOUT_HOOKS)
 source $::env(FLOW_DIR)/mahseer/settings.tcl
+source $::env(FLOW_DIR)/mahseer/scan_close.tcl
 
 set ::clock_tree_built 1
 read_stage_corners 4_1_cts
+bound_scan_close
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Route on the gcell grid

@@ -55,3 +55,9 @@ set top_layer M7
 set supply_top_layer M9
 set place_density 0.6
 set setup_limits {clk -42 bus_clk -48}
+
+# Bound on the close of the east scan outputs after the supply-good
+# synchronizer's last stage, in ps at SS. The pin's buffers and the
+# synchronizer's clear come to about 250 ps ahead of it, so the bound
+# leaves about 300 ps of the assertion path's 1,500 ps for the routed wires.
+set scan_close_bound 1000
