@@ -42,7 +42,10 @@ $(TOP_SCAN)/passed: $(TOP)/6_final.odb $(HANDOFF)/mahseer_slice.v scripts/scan_s
 # The broken slice netlist is made from the routed one by moving the scan
 # input of a flop in the middle of chain 1 onto the net before its
 # neighbour. The shift of the top without test_mode shows the hazard that
-# the clamp bypass removes, so exactly the east chains must fail there.
+# the clamp bypass removes: with pwr_sw_good at 1 the east scan clamps
+# follow their functional enables, which hold them closed, so exactly the
+# 16 east chains must fail there. With the pin at 0 power_ok closes those
+# clamps in functional mode too, so the east chains read clamped and pass.
 check-scan-shift-bad: $(SLICE_SCAN)/passed $(TOP_SCAN)/passed
 	@rm -rf $(SCAN_BAD) $(TOP_SCAN)/no_test_mode && mkdir -p $(SCAN_BAD) $(TOP_SCAN)/no_test_mode
 	$(SCAN_SHIFT) break --netlist $(SLICE)/6_final.v --chains $(SLICE_SCAN)/chains.json --chain 1 \
@@ -68,7 +71,8 @@ check-scan-shift-bad: $(SLICE_SCAN)/passed $(TOP_SCAN)/passed
 	  --out $(TOP_SCAN)/no_test_mode > $(TOP_SCAN)/no_test_mode/prepare.log
 	@if $(SCAN_SHIFT_RUN) $(TOP_SCAN)/no_test_mode/files.f > $(TOP_SCAN)/no_test_mode/shift.log 2>&1; then \
 	  echo "check-scan-shift-bad: the shift passed the east chains without test_mode"; exit 1; fi
-	@test "$$(grep -c 'FAIL$$' $(TOP_SCAN)/no_test_mode/shift.log)" = 32 \
-	  && test "$$(grep -cE '^scan shift: chain (1[6-9]|2[0-9]|3[01]), .*FAIL$$' $(TOP_SCAN)/no_test_mode/shift.log)" = 32 \
-	  || { echo "check-scan-shift-bad: other chains than 16 to 31 failed without test_mode"; exit 1; }
+	@test "$$(grep -c 'FAIL$$' $(TOP_SCAN)/no_test_mode/shift.log)" = 16 \
+	  && test "$$(sed -n '/pwr_sw_good 1,/,/pwr_sw_good 0,/p' $(TOP_SCAN)/no_test_mode/shift.log | \
+	    grep -cE '^scan shift: chain (1[6-9]|2[0-9]|3[01]), .*FAIL$$')" = 16 \
+	  || { echo "check-scan-shift-bad: other chains than 16 to 31 with pwr_sw_good at 1 failed without test_mode"; exit 1; }
 	@echo "check-scan-shift-bad: 3 passed, 0 failed"
