@@ -106,12 +106,11 @@ Port                       Dir   Width   Description
 Scan chain ``4N + K`` (K = 0 to 3) is chain K of slice N. Chains 32 to 35
 hold the top's ``clk`` registers, chains 36 and 37 its ``bus_clk`` registers
 and chain 38 its ``pclk`` registers. ``scan_en`` and ``test_mode`` are 0 in
-functional operation. With ``test_mode`` at 1 the reset synchronizers and,
-in release 1.2, the supply-good synchronizer pass their pin straight
-through, and the east clamps follow the ``pwr_sw_good`` pin. ``test_mode``
-is static: in release 1.2 a change of it can pulse the reset of the east
-clamp groups' port synchronizers, which closes the east ports until they
-open again seven ``clk`` edges later.
+functional operation. With ``test_mode`` at 1 the reset synchronizers and
+the supply-good synchronizer pass their pin straight through, and the east
+clamps follow the ``pwr_sw_good`` pin. ``test_mode`` is static: a change of
+it can pulse the reset of the east clamp groups' port synchronizers, which
+closes the east ports until they open again seven ``clk`` edges later.
 
 Descriptor and result timing
 ----------------------------
@@ -137,9 +136,9 @@ Descriptors in flight are then dropped without a result. Results of an east
 slice in flight when VDD_SW fails are lost behind its closed clamp.
 
 The ports close asynchronously to ``clk``, so a receiver's ``clk`` edge can
-fall inside the close. In release 1.2, an east slice's ``descN_ready`` and
-``resN_valid`` close first, and its result fields close later by more than a
-receiving flop's setup and hold window, at the slow and the fast corner
+fall inside the close. An east slice's ``descN_ready`` and ``resN_valid``
+close first, and its result fields close later by more than a receiving
+flop's setup and hold window, at the slow and the fast corner
 (`Power control`_): at any edge a receiver sees a whole result or none, and
 a result field that changes at that edge belongs to a result whose
 ``resN_valid`` is already seen at 0. The west slices' ports close on
@@ -572,7 +571,7 @@ bits 7:4 are set, and ``LOOKUP_EN``, ``UPDATE_EN`` and ``TABLES_VALID`` bits
 7:4 are cleared. These bits stay as set until software writes them, after
 the power-on sequence above. Slices 0 to 3 are not affected.
 
-Release 1.2 closes the east clamps at once when ``pwr_sw_good`` falls:
+The east clamps close at once when ``pwr_sw_good`` falls:
 
 * A supply-good synchronizer beside the pin drives ``power_ok``, which falls
   asynchronously with ``pwr_sw_good`` and rises six ``clk`` edges after
@@ -621,14 +620,6 @@ While ``POWER.SW_ON`` is 0                 Not a loss: ``LOSS`` stays 0. The
 After the power-on sequence and the ``RELOAD``, set the east slices'
 ``LOOKUP_EN`` bits again. Their lookups start as section "Update slots and
 frames" gives.
-
-Release 1.1 closed the forced clamps four ``clk`` cycles after
-``pwr_sw_good`` fell, through the registers' synchronizer, the broadcast
-stage and each group's enable register, so it asked the regulator to hold
-VDD_SW for at least 20 ns after it lowers ``pwr_sw_good``. If VDD_SW
-collapsed sooner, an east port could show an unknown ready or valid for up
-to four cycles, and the 16 east ``scan_out`` bits followed their unpowered
-flops until the forced bit arrived.
 
 APB timing
 ----------

@@ -883,10 +883,19 @@ fall has margin. The same report gives each group's valid-before-fields
 margin. The release edge of ``power_ok`` is timed as recovery and removal in
 ``clk`` at the port synchronizers, like the other synchronizers. The paths
 through the delayed input of the late-closing OR carry no ``clk``-launched
-transition and are cut in the ECO's constraints (``constraints/eco1``), with
-the reason written there. That reason, that a group's ``ports_open`` falls
-only while its synchronizer is cleared, is proved on the synchronizer as the
-group builds it (``make eco-late-close-proof``).
+transition and are cut in ``constraints/mahseer/late_close.sdc``, with the
+reason written there. That reason, that a group's ``ports_open`` falls only
+while its synchronizer is cleared, is proved on the synchronizer as the
+group builds it (``make late-close-proof``).
+
+The close of ``scan_out[31:16]`` runs from the synchronizer beside the south
+pins up to each east slice's scan pins, where its clamps stand, and back
+down to the ports, about 1.3 mm for slice 7. Functional mode cuts
+``scan_out``, so the top's layout stages bound that path after the
+synchronizer's last stage to 1,000 ps at SS (``flow/mahseer/scan_close.tcl``)
+and place each group's scan gate and test select beside its clamps, so that
+repairs buffer and size it. Sign-off and the handed-off constraints do not
+read the bound.
 
 Structure
 ~~~~~~~~~

@@ -443,22 +443,22 @@ Check                           What it shows
                                 unknown, every output and always-on register equals
                                 that of a twin whose east slices keep power, and
                                 slices 0 to 3 serve at full rate.
-``make eco-fourstate``          The four-state runs above on the ECO's patched copy
-                                and netlists, and ``fourstate-loss``: with VDD_SW
-                                collapsing at the instant ``pwr_sw_good`` falls in
-                                mid-traffic, no chip output is unknown, the east
-                                outputs and ``scan_out[31:16]`` are 0, always-on
-                                registers equal a twin's, and slices 0 to 3 serve at
-                                full rate; it fails on release 1.1's RTL.
-                                ``fourstate-loss-netlist`` and ``-final`` run it on
-                                the ECO's synthesized and final netlists.
+``make fourstate-loss``         With VDD_SW collapsing at the instant
+                                ``pwr_sw_good`` falls in mid-traffic, no chip output
+                                is unknown, the east outputs and ``scan_out[31:16]``
+                                are 0, always-on registers equal a twin's, and
+                                slices 0 to 3 serve at full rate; it fails on a copy
+                                of the RTL whose east clamps close only through the
+                                ``CLAMP`` bit. ``fourstate-loss-netlist`` and
+                                ``-final`` run it on the synthesized and final
+                                netlists.
                                 ``fourstate-glitch`` (and ``-netlist``, ``-final``)
                                 runs the same bench with ``pwr_sw_good`` and VDD_SW
                                 dropping together for 0.6 ns within one cycle and
                                 returning with the east slices unknown: the east
                                 outputs and ``scan_out[31:16]`` stay 0 and no chip
                                 output is unknown (design review E5); it fails on
-                                release 1.1's RTL. The RTL ties the slice's
+                                the same faulty copy. The RTL ties the slice's
                                 ``scan_out`` to 0, so the run holds the east
                                 slices' ``scan_out`` unknown after the dip in every
                                 build.
@@ -468,20 +468,25 @@ Check                           What it shows
                                 holds the east outputs at 0 over the unknown slices;
                                 the mutants that leave ``CLAMP`` out of a group's
                                 enables are its bad inputs.
-``make eco-mutant-runs``        Mutants of the modules that the ECO changed, on the
-                                patched RTL (see `ECO 1 mutants`_); its bad input is
-                                a harmless edit listed as a mutant to catch.
-``make eco-late-close-proof``   The proof that the late-close false path rests on
-                                (see `ECO 1 mutants`_), and its bad input.
-``make eco-flat-timing``        With the clear arcs enabled, the fall of
-                                ``pwr_sw_good`` reaches all 260 east outputs within
+``make eco-mutants``            Mutants of the modules that ECO 1 changed (see
+                                `ECO 1 mutants`_); its bad input
+                                (``eco-mutants-bad``) is a harmless edit listed as
+                                a mutant to catch.
+``make late-close-proof``       The proof that the late-close false path rests on
+                                (see `ECO 1 mutants`_), and its bad input
+                                (``late-close-proof-bad``).
+``make flat-timing``,           With the clear arcs enabled, the fall of
+assertion report                ``pwr_sw_good`` reaches all 260 east outputs within
                                 1.5 ns at SS, and in each east group ready and valid
                                 close before the fields by more than a receiving
                                 flop's setup and hold window, at SS and FF; it fails
-                                on release 1.1's top (``check-assertion-path-bad``).
+                                on the top's parasitics at four times their
+                                capacitance (``check-assertion-path-bad``).
 ``make slice-scan-shift``,      A pattern shifts bit for bit through every chain of
 ``make mahseer-scan-shift``     the final netlists, and with ``pwr_sw_good`` at 0 the
-                                east chains read their clamp value.
+                                east chains read their clamp value. Without
+                                ``test_mode`` exactly the 16 east chains fail with
+                                the pin at 1 (``check-scan-shift-bad``).
 ``make flat-timing``            The top with each slice's netlist and parasitics meets
                                 setup, hold and recovery in func, sw_off and shift at
                                 SS and FF.
