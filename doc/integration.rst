@@ -12,25 +12,33 @@ test it, and which files you receive. What the ports and registers do is
 specified in Mahseer-GPL interface.
 
 Every figure below names the run it comes from. This guide describes
-release 1.1 (tag ``v1.1``, built and signed off at commit fec9bda), and
-its runs are these (runs record 2026-12-21-release-1.1). Release 1.0's
-figures stand in its own guide at tag ``v1.0``.
+release 1.3 (tag ``v1.3``, built and signed off at commit 34c9af1), and
+its runs are these (runs record 2026-12-23-release-1.3). The figures of
+earlier releases stand in their own guides at their tags.
 
 ============  ===============================================================
 Run           What it is
 ============  ===============================================================
 sign-off      the whole sign-off run of each level with the release bars,
               SIGNOFF PASS, from one clean ``make signoff`` of commit
-              fec9bda (``build/signoff/*.full``)
+              34c9af1 (``build/signoff/*.full``)
 build         the build of that run (``build/slice``, ``build/mahseer``
               with their ``logs``)
 flat timing   ``make flat-timing`` in that run
 ============  ===============================================================
 
-Release 1.1 keeps the RTL, the outlines and the pins of release 1.0, and
-moves the clock trees, the hold repair and the slice's inner-edge budgets.
-Its clock insertion delays are longer, and the figures of power and drop
-differ slightly.
+Release 1.3 keeps the outlines, the slice positions and the pin edges and
+layers of release 1.1. Its RTL now holds the change that closes the east
+clamps at once when ``pwr_sw_good`` falls, which release 1.2 made as an ECO
+on the layout of release 1.1. The change consists of the supply-good
+synchronizer ``u_power_sync`` and, in each east clamp group, the
+late-closing enables of the result fields and the scan gate. A slice reset
+now clears the result fields together with ``resN_valid``, and a newly
+enabled slice starts its lookups by a new rule. The top's repairs are kept
+off the switched slices' output nets, which the clamp netlist check now
+requires, and the handed-off UPF holds the whole power intent. Both levels
+were laid out again, and their clock, power and drop figures differ slightly
+from those of release 1.1.
 
 Outline and layers
 ------------------
@@ -67,11 +75,11 @@ south   M7     744    ``bus_out_*`` over the spine, APB, ``pclk``, ``presetn``,
                       ``scan_*`` and ``test_mode``
 ======  =====  =====  ========================================================
 
-On the south edge ``clk`` and ``test_mode`` stand at x 84.9 um, under the
-west column, and ``pwr_sw_good`` at x 425.0 um, near the south-east corner.
-The slice has 378 pins on its outer edge (``desc_*``, ``res_*``) and 810 on
-its inner edge, on M4 and M6, and its supply pins are M6 straps (build,
-``mahseer_slice.lef``).
+On the south edge ``clk`` stands at x 289.8 um, under the east column, and
+``pwr_sw_good`` and ``test_mode`` at x 422.7 and 425.0 um, near the
+south-east corner. The slice has 378 pins on its outer edge (``desc_*``,
+``res_*``) and 810 on its inner edge, on M4 and M6, and its supply pins are
+M6 straps (build, ``mahseer_slice.lef``).
 
 ==========  ===========================================================
 Layers      Use
@@ -109,38 +117,38 @@ measured from its clock pin. SRAMs and clock gates are not counted.
 ============================  ========  ========  ========  ===================
 Level and clock               SS (ps)   TT (ps)   FF (ps)   Run
 ============================  ========  ========  ========  ===================
-slice ``clk``                 204.9     156.3     130.1     build, views logs
-slice ``clk``                 213.7     163.0     135.2     sign-off
-top ``clk``                   626.5     482.4     404.0     build, views logs
-top ``clk``                   636.2     492.5     414.1     sign-off
-top ``bus_clk``               325.8     252.3     211.9     sign-off
-top ``pclk``                  92.9      71.2      59.2      sign-off
+slice ``clk``                 221.2     169.7     141.9     build, views logs
+slice ``clk``                 228.7     174.9     145.6     sign-off
+top ``clk``                   626.8     485.0     407.5     build, views logs
+top ``clk``                   641.7     499.6     421.6     sign-off
+top ``bus_clk``               340.1     263.4     221.1     sign-off
+top ``pclk``                  90.5      69.6      58.1      sign-off
 ============================  ========  ========  ========  ===================
 
 The views logs (``7_views_ss.log`` and so on, "mean arrival") belong to the
 Liberty views of the same corner. Those views give each clock pin's range
 as its minimum and maximum clock tree paths. At the top, rising with an
-ideal input slew, ``clk`` spans 557.2 to 654.8 ps at SS, 430.5 to 502.7 ps
-at TT and 362.0 to 419.7 ps at FF (build).
+ideal input slew, ``clk`` spans 554.4 to 679.9 ps at SS, 427.5 to 521.4 ps
+at TT and 358.7 to 435.6 ps at FF (build).
 
 The top's ``clk`` tree is balanced to the slices' registers, not to their
 clock pins. Each slice pin receives the clock early by the slice's
-insertion delay (204.9 ps at SS in its view), so that the slices' and the
+insertion delay (221.2 ps at SS in its view), so that the slices' and the
 top's registers share one mean arrival. The clock stage builds the tree
 with a latency on the slice pins and delays each slice that ends ahead of
-the top's registers, and it leaves every slice's registers within 1.3 ps
-of the top's at FF and 4.8 to 13.1 ps behind them at SS
-(``4_1_cts.log``, build). The top's registers see ``clk`` 654.4 ps after
-the pin at SS after the tree and 626.5 ps once routed. Flat timing puts
-the slices' means within 10.0 ps of each other and the port registers of
-``clk`` within -27.5 to +19.5 ps of the mean at SS.
+the top's registers, and it leaves every slice's registers within 7.4 ps
+of the top's at FF and 5.5 to 26.2 ps behind them at SS
+(``4_1_cts.log``, build). The top's registers see ``clk`` 653.0 ps after
+the pin at SS after the tree and 626.8 ps once routed. Flat timing puts
+the slices' means within 25.4 ps of each other and the port registers of
+``clk`` within -39.7 to +30.3 ps of the mean at SS.
 
 Balance your tree in the same way. Treat each clock pin of ``mahseer`` as a
 sink whose registers lie one insertion delay behind it, and give your
 registers that exchange data with the block the same arrival as the
 block's registers, which the port budgets below assume. The ``clk`` pin
-then receives its clock earlier than your registers beside it by 626.5 ps
-at SS, 482.4 ps at TT and 404.0 ps at FF (build, views logs), and
+then receives its clock earlier than your registers beside it by 626.8 ps
+at SS, 485.0 ps at TT and 407.5 ps at FF (build, views logs), and
 ``bus_clk`` and ``pclk`` by their own figures above.
 
 Port budgets
@@ -197,7 +205,7 @@ and released. No order is required, and you can assert any reset alone, at
 any time. The four-state post-reset check applies all three together with the
 clocks running and releases ``rst_n`` at 43.2 ns, ``bus_rst_n`` 4.6 ns later
 and ``presetn`` 3.2 ns after that, and no control output is unknown
-afterwards (runs record 2026-12-20-top-signoff).
+afterwards (build, on the final netlists of both levels).
 
 ==============  ==============================================================
 Reset           What a reset of this domain alone shows at the ports
@@ -224,17 +232,20 @@ Reset           What a reset of this domain alone shows at the ports
 
 ``RESET_HOLD`` holds one slice in reset (bits 1 to 7, reset value 0xF0). A
 held slice keeps ``descN_ready`` at 0, receives no updates, and loses its
-``TABLES_VALID`` and ``LOOKUP_EN`` bits. It drops its descriptors in flight
-without a result, so clear its ``LOOKUP_EN`` bit and wait 14 cycles before
-you set its ``RESET_HOLD`` bit. Bits 7:4 read 1 and cannot be cleared while
-``POWER.GOOD`` is 0.
+``TABLES_VALID`` and ``LOOKUP_EN`` bits. Its result fields are 0 in every
+cycle in which its ``resN_valid`` is 0, from the first cycle of the hold. It
+drops its descriptors in flight without a result, so clear its
+``LOOKUP_EN`` bit and wait 14 cycles before you set its ``RESET_HOLD`` bit.
+Bits 7:4 read 1 and cannot be cleared while ``POWER.GOOD`` is 0.
 
 After the resets you bring the west slices up through the registers. Run
 ``CLEAR``, which reaches slices 0 to 3 and sets their ``TABLES_VALID`` bits,
 load the tables with the insert and range commands, and then set
-``LOOKUP_EN`` bits 3:0. The east slices follow the power-on sequence below.
-Mahseer-GPL interface, sections "Clocks and resets" and "Slice enables",
-gives the full rules.
+``LOOKUP_EN`` bits 3:0. A slice's lookups start within a fixed bound after
+its bit is set, even while a command is still writing it. The east slices
+follow the power-on sequence below. Mahseer-GPL interface, sections "Clocks
+and resets", "Slice enables" and "Update slots and frames", gives the full
+rules and that bound.
 
 Power
 -----
@@ -242,23 +253,23 @@ Power
 ========  ==================================  =====  ==========  ============  =====
 Rail      Feeds                               Bumps  Top drop    Slice drop    Sum
 ========  ==================================  =====  ==========  ============  =====
-VDD       the top's units, slices 0 to 3,     35     1.48%       0.45%         1.93%
-          and the port buffers, clamps and           (10.3 mV)   (3.15 mV)
+VDD       the top's units, slices 0 to 3,     35     1.48%       0.34%         1.81%
+          and the port buffers, clamps and           (10.3 mV)   (2.35 mV)
           channel cells of the east column
-VDD_SW    ``u_slice4`` to ``u_slice7``        28     1.52%       0.45%         1.97%
-                                                     (10.7 mV)   (3.15 mV)
-VSS       everything, shared in metal         63     1.60%       0.41%         2.01%
-                                                     (11.2 mV)   (2.84 mV)
+VDD_SW    ``u_slice4`` to ``u_slice7``        28     1.52%       0.34%         1.86%
+                                                     (10.7 mV)   (2.35 mV)
+VSS       everything, shared in metal         63     1.60%       0.29%         1.90%
+                                                     (11.2 mV)   (2.05 mV)
 ========  ==================================  =====  ==========  ============  =====
 
 The drops are static, at the workload's peak, and all are estimates
-(sign-off). A slice's drop adds to the top's on the rail of its own pins.
-Sign-off holds the top to 1.9% and the slice to 0.5%, and
-``make chip-drop`` adds the two at each slice and scales the sum to 1.25
-times peak power against the specification's 3%: VDD 2.41%, VDD_SW 2.47%
-and VSS 2.51% (``u_slice3``, ``u_slice7`` and ``u_slice3``). The top's
-power is 297.4 mW at TT, of which the slices take 8 x 34.2 mW (sign-off,
-estimates).
+(sign-off). The top's drops are as in release 1.1. A slice's drop adds
+to the top's on the rail of its own pins. Sign-off holds the top to 1.9%
+and the slice to 0.5%, and ``make chip-drop`` adds the two at each slice
+and scales the sum to 1.25 times peak power against the specification's
+3%: VDD 2.27%, VDD_SW 2.32% and VSS 2.37% (``u_slice3``, ``u_slice7`` and
+``u_slice3``). The top's power is 297.9 mW at TT, of which the slices take
+8 x 34.2 mW (sign-off, estimates).
 
 Bumps stand on a 50 um grid with 16 um pads, centred at x = 25 + 50i and
 y = 25 + 50j um from the die's origin, 9 columns by 14 rows. Supply and
@@ -301,8 +312,15 @@ Each strategy names the enable of its group of clamps in the RTL. For
 slice 4 these are ``u_clamp4/handshake_enable`` for ``desc4_ready`` and
 ``res4_valid``, ``u_clamp4/enable[0]`` to ``enable[7]`` for the ``res4``
 fields and ``u_clamp4/scan_enable`` for ``scan_out`` bits 16 to 19. In the
-flat final netlist that enable is the net on the clamp cell's B pin. The unconnected read-back
-outputs have no isolation.
+flat final netlist that enable is the net on the clamp cell's B pin. The
+unconnected read-back outputs have no isolation.
+
+Each used output of a switched slice runs straight from the slice pin to
+the data pin of its clamp. A buffer or delay cell on that net would be
+always-on logic fed from VDD_SW, so the top's repairs are kept off these
+nets, and the clamp netlist check fails on any other load. On the release
+run's top netlist the check found 260 outputs of the four switched slices
+clamped and 1,540 outputs without load.
 
 At chip level, load the file into the scope of the block's instance
 (``load_upf mahseer.upf -scope`` and the instance name), connect its supply
@@ -310,9 +328,10 @@ ports VDD, VDD_SW and VSS to your supply nets, and drive VDD_SW's ``ON`` and
 ``OFF`` states from your regulator's control. A low-power check or a
 power-aware simulation then treats slices 4 to 7 as off in ``EAST_OFF`` and
 finds every output of those slices clamped by the block's own cells, so
-you add no isolation cells there. The router reads only the two domains, from
-``constraints/mahseer_router.upf``, which ``scripts/router_upf.py`` writes
-from the UPF.
+you add no isolation cells there. No low-power check or power-aware
+simulation has read the file in the project's runs. The router reads only
+the two domains, from ``constraints/mahseer_router.upf``, which
+``scripts/router_upf.py`` writes from the UPF.
 
 To turn VDD_SW off:
 
@@ -331,17 +350,18 @@ To turn it on:
    to fall. With slice 0 serving lookups this takes about 0.3 ms.
 4. Open the clamps (``CLAMP`` = 0), then set ``LOOKUP_EN`` bits 7:4.
 
-In release 1.2 the east clamps close at once when ``pwr_sw_good`` falls:
-all 260 east outputs are at 0 within 1.5 ns at the slow corner (1263.2 ps
-in release 1.2's release run, runs record 2026-12-21-release-1.2), ready
-and valid ahead of the result fields. The regulator must hold VDD_SW for
-at least 2 ns after it lowers ``pwr_sw_good``, and keep ``pwr_sw_good`` low
-for at least 0.2 ns.
-Release 1.1 closed the forced clamps four ``clk`` cycles after the fall and
-needed 20 ns. A receiver of an east result that samples while the ports
-close sees a whole result or none; a receiver of a west result at the
-``clk`` edge where ``rst_n`` falls must drop that cycle's result (interface,
-section "Descriptor and result timing"). A fall of ``pwr_sw_good`` while
+The east clamps close at once when ``pwr_sw_good`` falls, through the
+supply-good synchronizer ``u_power_sync``. All 260 east outputs are at 0
+within 1.5 ns of the fall at the slow corner (1,170.7 ps in the release
+run's flat timing). In each group ready and valid close first, and the
+result fields follow with a margin of at least 155.3 ps at SS and 65.4 ps at
+FF beyond the spread of the closing edges and a receiving flop's setup and
+hold window (flat timing). The regulator must hold VDD_SW for at least 2 ns
+after it lowers ``pwr_sw_good``, and keep ``pwr_sw_good`` low for at least
+0.2 ns. A receiver of an east result that samples while the ports close sees
+a whole result or none. A receiver of a west result at the ``clk`` edge
+where ``rst_n`` falls must drop that cycle's result (interface, section
+"Descriptor and result timing"). A fall of ``pwr_sw_good`` while
 ``POWER.SW_ON`` is 1 is an unrequested loss. It sets ``POWER.LOSS``, sets
 ``CLAMP`` and ``RESET_HOLD`` bits 7:4 and clears ``LOOKUP_EN``,
 ``UPDATE_EN`` and ``TABLES_VALID`` bits 7:4. These bits stay until software
@@ -363,25 +383,26 @@ Chains      Clock        Flops       Inverted  Notes
 16 to 31    ``clk``      as above    as above  east slices, ``scan_out``
                                                clamped to 0 while
                                                ``pwr_sw_good`` is 0
-32, 33, 34  ``clk``      793 each    yes       top
-35          ``clk``      792         no        top
+32, 33, 34  ``clk``      809 each    yes       top
+35          ``clk``      808         no        top
 36, 37      ``bus_clk``  577 each    yes       top, bus stages
 38          ``pclk``     82          no        top, APB side
 ==========  ===========  ==========  ========  =========================
 
 The lengths are those of the scan shift run, which flushed every chain bit
 for bit. An inverted chain gives at ``scan_out`` the complement of what
-entered at ``scan_in``. The top's reset synchronizers have no scan twin and
-stay off the chains.
+entered at ``scan_in``. The top's reset synchronizers and its supply-good
+synchronizer have no scan twin and stay off the chains.
 
-For shift and capture hold ``test_mode`` at 1. It passes each reset pin
-straight around its synchronizer, and makes the east clamp enables follow
-the ``pwr_sw_good`` pin instead of the clamp registers, which carry shift
-data. Raise ``scan_en`` for shift. It is also the test enable of every
-clock gate. Shift all three clocks at 100 MHz. The scan shift run pulsed
-them together every 10 ns, with the resets inactive, and a pass of the
-longest chain took 1,131 cycles. In functional operation ``scan_en`` and
-``test_mode`` are 0.
+For shift and capture hold ``test_mode`` at 1, and change it only while the
+east ports are idle, since a change can close them for seven ``clk`` edges.
+It passes each reset pin and ``pwr_sw_good`` straight around their
+synchronizers, and makes the east clamp enables follow the ``pwr_sw_good``
+pin instead of the clamp registers, which carry shift data. Raise
+``scan_en`` for shift. It is also the test enable of every clock gate. Shift
+all three clocks at 100 MHz. The scan shift run pulsed them together every
+10 ns, with the resets inactive, and a pass of the longest chain took 1,131
+cycles. In functional operation ``scan_en`` and ``test_mode`` are 0.
 
 Estimates and what to run again
 -------------------------------
@@ -394,26 +415,26 @@ The SRAMs are fakeram macros, which makes several results estimates.
 * Their power is the specification's figure for each macro, 3.0, 1.8, 2.6
   and 1.0 mW for the 256x128, 256x64, 64x256 and 256x32, read from a copy of
   their Liberty without internal power. The slice's 34.2 mW and the top's
-  297.4 mW are estimates (sign-off).
+  297.9 mW are estimates (sign-off).
 * The top's drop is judged with each slice as one node of 34.2 mW, so the
   VDD_SW map shows only four nodes, and the slice's own drop is added to it
   rail by rail (see `Power`_). Both levels take their supply pins as ideal
   sources, so the drop of your package, bumps and grid comes on top.
 * The SRAMs are empty cells in both GDS files, so DRC and LVS saw no
-  memory layout. DRC ran on the windows that sign-off's draws chose, 132
-  of the slice's 342 windows and 652 of the top's 3,256 (Mahseer-GPL
-  verification, section "DRC draws").
+  memory layout. DRC ran on the windows that sign-off's draws chose, 69
+  of the slice's 342 windows and 652 of the top's 3,256 (sign-off, and
+  Mahseer-GPL verification, section "DRC draws").
 * The scan shift ran without timing and with SRAM stubs, and the
-  four-state power-off run forced only the east slices' outputs and SRAMs
-  unknown, not their flops.
+  four-state power-off and supply-loss runs on the netlists forced only the
+  east slices' outputs and SRAMs unknown, not their flops.
 
 With real memory views you must run again the slice's timing at SS and FF
 and its hold repair, its timing views and insertion delay, and then the
 top's clock tree, which balances to that delay, and its views. Your own
 tree's balance then moves with them. Power and drop must be run again at
 both levels, with the top's drop on each slice's own grid. The GDS merge
-with the memory layouts, DRC and LVS, flat timing, the scan shift and the
-power-off run follow.
+with the memory layouts, DRC and LVS, flat timing with its assertion path
+report, the scan shift and the four-state runs follow.
 
 Hand-off files
 --------------
