@@ -828,13 +828,14 @@ project's own script counts the share at each level.
 ECO 1: east clamps close at once on a supply loss (release 1.2)
 ----------------------------------------------------------------
 
-Release 1.1 closes the east clamps four ``clk`` cycles after an unrequested
-fall of ``pwr_sw_good``, through the registers' synchronizer, the broadcast
-stage and each group's enable register, and asks the regulator to hold
-VDD_SW for 20 ns after the fall. Release 1.2 closes them at once. The
-change is an ECO on release 1.1's routed top: the RTL and scripts that
-build release 1.1 stay as they are, the slice is not touched, and no port,
-pin, outline, macro, supply strap or slice changes.
+Release 1.1 closed the east clamps four ``clk`` cycles after an
+unrequested fall of ``pwr_sw_good``, through the registers' synchronizer,
+the broadcast stage and each group's enable register, and asked the
+regulator to hold VDD_SW for 20 ns after the fall. The change below closes
+them at once. Release 1.2 made it as an ECO on release 1.1's routed top,
+with no port, pin, outline, macro, supply strap or slice changed. From
+release 1.3 it is part of the design's own RTL, constraints and checks, and
+make builds it with the rest.
 
 The change
 ~~~~~~~~~~
@@ -900,21 +901,24 @@ read the bound.
 Structure
 ~~~~~~~~~
 
-The RTL and test change is a patch in ``eco/`` that make applies to a copy
-of the sources. ``make eco-synth`` synthesizes the patched RTL with the top's
-script and settings. The functional patch (``scripts/eco_patch.py``)
-compares that netlist with release 1.1's final netlist over the changed
-scope (``u_power_sync``, the registers' synchronizer and the four east clamp
-groups) and writes the edits that copy the changed cones in: cells that both
-name alike are kept, synthesis's own gates are matched by position and
-function, the rest is created next to the logic it serves, and gates left
-without a load are removed. The stage scripts in ``flow/eco`` then apply
-the edits to release 1.1's final top, place the new cells with every
-released cell locked, route the supply-good net on M6 and M7, repair only
-the new nets, and route, fill and extract. The ECO has its own sign-off
-configuration (``signoff/mahseer_eco1.toml``) with the top's locked limits, a
-``[frozen]`` table against release 1.1's final top and its own targets: at
-most 60 cells added, at most 10 removed, none moved.
+Release 1.2 was built this way. Its files stay in ``eco/``, outside the
+build and CI, and run from commit 41b85f0 (``eco/README.rst``). The RTL and
+test change was a patch that make applied to a copy of the sources, and
+``make eco-synth`` synthesized the patched RTL with the top's script and
+settings. The functional patch (``eco/scripts/eco_patch.py``) compared that
+netlist with release 1.1's final netlist over the changed scope
+(``u_power_sync``, the registers' synchronizer and the four east clamp
+groups) and wrote the edits that copied the changed cones in. Cells that
+both named alike were kept, synthesis's own gates were matched by position
+and function, the rest was created next to the logic it served, and gates
+left without a load were removed. The stage scripts in ``eco/flow/eco`` then
+applied the edits to release 1.1's final top, placed the new cells with
+every released cell locked, routed the supply-good net on M6 and M7,
+repaired only the new nets, and routed, filled and extracted. The ECO had
+its own sign-off configuration (``eco/signoff/mahseer_eco1.toml``) with the
+top's locked limits, a ``[frozen]`` table against release 1.1's final top
+and its own targets of at most 60 cells added, at most 10 removed, none
+moved.
 
 Verification
 ------------
