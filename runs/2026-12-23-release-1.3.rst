@@ -91,6 +91,25 @@ SLVT share of the chip                      8.4%             6.0%
 Cause and fix
 -------------
 
+The worst path of the assertion report in the build of 962ec20, at SS
+(delay and arrival in ps, a few of its cells):
+
+.. code-block:: text
+
+    86.0  247.0 ^ u_power_sync.stages[5]$_DFF_PN0_/QN (DFFASRHQNx1_ASAP7_75t_L)
+    32.7  290.4 v u_power_sync.u_bypass.u_select/Y (AO22x1_ASAP7_75t_L)
+    94.4  977.9 v u_clamp7.u_scan_gate/Y (AND3x1_ASAP7_75t_R)
+    90.9 1157.4 v u_clamp7.u_scan_select.u_select/Y (AO22x1_ASAP7_75t_R)
+   103.8 1708.5 v u_clamp7.gen_scan_cell[2].u_cell.u_and/Y (AND2x2_ASAP7_75t_R)
+    90.5 2387.0 v load_slew18718/Y (BUFx2_ASAP7_75t_R)
+     7.7 2394.7 v scan_out[30] (out)
+
+The scan gate stood at (248.8, 293.5) um, the test select at (248.9, 136.4)
+um and the clamps at y = 585.6 um beside slice 7's scan pins, with the port
+at the south edge. Ten small buffers and two inverters lay between the
+synchronizer and the scan gate, five buffers between the select and the
+clamps, and seven between the clamp and the port.
+
 Functional mode cuts ``scan_out``, so no constraint steered the repairs on
 the close of ``scan_out[31:16]`` when ``pwr_sw_good`` falls. With the scan
 clamps beside the east slices' scan pins, that path ran from the
@@ -129,3 +148,12 @@ Noted and not checked
 * DRC ran on one draw of windows at each level: 69 of the slice's 342 and
   652 of the top's 3,256.
 * No power-aware tool on this machine read ``constraints/mahseer.upf``.
+* ``flow/mahseer/scan_close.tcl`` and ``check-scan-shift-bad`` name the
+  east chains as 16 to 31 rather than deriving them from the switched
+  slices, and the clock stage applies the bound once more before its
+  first tree than it needs. They were left as built, since the release
+  was made from them.
+* ``check-scan-shift-bad`` no longer requires the east chains to fail with
+  ``pwr_sw_good`` at 0, because the design now clamps them there; that
+  pass is judged only by ``mahseer-scan-shift``, which requires them to
+  read clamped.

@@ -220,6 +220,16 @@ means that the run did not reach the stage that gives the figure.
      - 0
      - 28,324 cells
      - 5311d9f
+   * - 2026-12-23-release-1.3 (development build)
+     - top
+     - make mahseer-route flat-timing and both sign-off runs with --record on a build of e383c8d; assertion path 1170.7 ps; top SIGNOFF FAIL only on two stale pending rows
+     - clk +44.8 (extracted); flat +21.8
+     - 0
+     - +5.6 (FF)
+     - --
+     - 0
+     - 30,027 cells
+     - e383c8d
    * - 2026-12-23-release-1.3
      - slice and top
      - clean make signoff, release bars, SIGNOFF PASS at both levels; every own check passed; assertion path 1170.7 ps at SS
