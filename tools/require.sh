@@ -3,7 +3,9 @@
 #
 # Usage: tools/require.sh [signoff]. With signoff, also the Python packages
 # that make signoff imports, so that a missing one stops the run at its
-# start rather than after the layouts.
+# start rather than after the layouts. SIGNOFF_PYTHON names the Python of
+# the drop maps and the chip drop (make signoff gives it the build's own
+# environment); python3 where it is unset.
 set -u
 
 missing=0
@@ -28,7 +30,7 @@ require_modules() {
 
 if [ "${1:-}" = "signoff" ]; then
   # drop maps, chip drop and scan shift
-  require_modules python3 numpy matplotlib tomllib
+  require_modules "${SIGNOFF_PYTHON:-python3}" numpy matplotlib tomllib
   # GDS merge
   require_modules "${PYTHON_EXE:-python3}" klayout.db
 fi
