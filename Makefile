@@ -11,6 +11,15 @@ BUILD := build
 SLICE := $(BUILD)/slice
 TOP := $(BUILD)/mahseer
 
+# Python packages of the drop maps and the chip drop
+# scripts/requirements.txt pins them, and they go into an environment of
+# the build's own, made from the machine's Python 3. Its stamp is a copy of
+# that list, so the environment is made again only when the list's
+# content changes. pip needs a package index on the first run.
+PYTHON_ENV := $(BUILD)/python
+PLOT_PYTHON := $(PYTHON_ENV)/bin/python3
+PYTHON_ENV_STAMP := $(PYTHON_ENV)/requirements.txt
+
 # Kit views
 KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(KIT_DIR)/lib/NLDM
@@ -63,7 +72,7 @@ SLICE_PARAMETERS := $(if $(L1_FANOUT),L1_FANOUT=$(L1_FANOUT))
 
 
 .PHONY: function-check function-slice function-mahseer mahseer-early unit-engine
-.PHONY: all check signoff signoff-levels model check-scripts check-flow slice slice-ci slice-synth slice-floorplan slice-pdn slice-place \
+.PHONY: all check signoff signoff-levels python-env check-signoff-python check-signoff-python-bad model check-scripts check-flow slice slice-ci slice-synth slice-floorplan slice-pdn slice-place \
   slice-check slice-check-placed slice-equivalence slice-early slice-size slice-abstract slice-picture \
   slice-cts slice-route-global slice-route-detail slice-final slice-gds slice-handoff \
   slice-routed-picture slice-power-libs slice-route slice-signoff \
@@ -76,7 +85,8 @@ all: slice
 
 # What CI runs
 check: function-check unit-engine fourstate fourstate-loss fourstate-glitch fourstate-supply-first late-close-proof \
-  late-close-proof-bad check-router-upf slice-ci check-frozen-slice-bad mahseer-early
+  late-close-proof-bad check-router-upf check-signoff-python check-signoff-python-bad slice-ci check-frozen-slice-bad \
+  mahseer-early
 
 # Flags of both whole runs, such as --release or --record
 SIGNOFF_FLAGS ?=
@@ -85,9 +95,32 @@ SIGNOFF_FLAGS ?=
 # project's own checks of the routed design. Run it with -k, so that each
 # check reports even when an earlier one fails. A missing Python package
 # stops it before the layouts.
-signoff:
-	tools/require.sh signoff
+signoff: $(PYTHON_ENV_STAMP)
+	SIGNOFF_PYTHON=$(PLOT_PYTHON) tools/require.sh signoff
 	$(MAKE) signoff-levels
+
+# The Python environment, and the packages that make signoff checks for,
+# in that environment and, as the bad input, in one made without them
+python-env: $(PYTHON_ENV_STAMP)
+
+$(PYTHON_ENV_STAMP): scripts/requirements.txt
+	@if cmp -s $< $@; then touch $@; else \
+	  rm -rf $(PYTHON_ENV) && python3 -m venv $(PYTHON_ENV) && \
+	  $(PLOT_PYTHON) -m pip install --quiet --no-cache-dir --disable-pip-version-check --only-binary :all: -r $< && \
+	  cp $< $@ || { echo "python-env: could not install $< into $(PYTHON_ENV)"; exit 1; }; fi
+
+check-signoff-python: $(PYTHON_ENV_STAMP)
+	SIGNOFF_PYTHON=$(PLOT_PYTHON) tools/require.sh signoff
+
+check-signoff-python-bad:
+	@rm -rf $(CHECK_CASES)/bare_python && mkdir -p $(CHECK_CASES)
+	python3 -m venv --without-pip $(CHECK_CASES)/bare_python
+	@echo "$@: an environment without the packages, which must fail"
+	@if SIGNOFF_PYTHON=$(CHECK_CASES)/bare_python/bin/python3 tools/require.sh signoff > $(CHECK_CASES)/bare_python.log 2>&1; then \
+	  echo "$@: the check passed an environment without numpy and matplotlib"; exit 1; fi
+	@grep "cannot import numpy" $(CHECK_CASES)/bare_python.log
+	@grep "cannot import matplotlib" $(CHECK_CASES)/bare_python.log
+	@echo "$@: 1 passed, 0 failed"
 
 signoff-levels: slice-signoff mahseer-signoff mahseer-check slice-scan-shift mahseer-scan-shift \
   check-scan-shift-bad flat-timing check-flat-timing-bad check-routed check-routed-bad check-frozen-bad \

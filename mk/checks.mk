@@ -88,25 +88,25 @@ check-columns-bad:
 	@echo "$@: 2 passed, 0 failed"
 
 # Maps of the static drop on each rail
-slice-ir-maps:
-	python3 scripts/ir_maps.py $(SLICE_SIGNOFF)/ir $(SLICE)/ir_maps --level slice \
+slice-ir-maps: $(PYTHON_ENV_STAMP)
+	$(PLOT_PYTHON) scripts/ir_maps.py $(SLICE_SIGNOFF)/ir $(SLICE)/ir_maps --level slice \
 	  --rails "$(call supply_nets,slice)" --limits signoff/slice.limits.toml
 
 # The top's VDD_SW feeds only the four east slice nodes, so its map is
 # drawn with 12 um bins over the die, one square a node.
-TOP_IR_MAPS = python3 scripts/ir_maps.py $(TOP_SIGNOFF)/ir $(TOP)/ir_maps --level mahseer \
+TOP_IR_MAPS = $(PLOT_PYTHON) scripts/ir_maps.py $(TOP_SIGNOFF)/ir $(TOP)/ir_maps --level mahseer \
   --rails "$(call supply_nets,mahseer)" --limits signoff/mahseer.limits.toml --area $(call die_outline,mahseer)
 
-mahseer-ir-maps:
+mahseer-ir-maps: $(PYTHON_ENV_STAMP)
 	$(TOP_IR_MAPS) --draw "VDD VSS"
 	$(TOP_IR_MAPS) --draw VDD_SW --smallest-bin 12
 
-check-ir-maps-bad:
+check-ir-maps-bad: $(PYTHON_ENV_STAMP)
 	$(call bad_case,ir_missing,$(SLICE_SIGNOFF)/ir,$(CHECK_CASES)/ir_missing, \
-	  python3 scripts/ir_maps.py $(CHECK_CASES)/ir_missing $(CHECK_CASES)/ir_maps --level slice \
+	  $(PLOT_PYTHON) scripts/ir_maps.py $(CHECK_CASES)/ir_missing $(CHECK_CASES)/ir_maps --level slice \
 	  --rails "$(call supply_nets,slice)",FAIL$(comma) .* is missing,maps without a rail's voltages)
 	$(call bad_case,ir_garbled,$(SLICE_SIGNOFF)/ir,$(CHECK_CASES)/ir_garbled, \
-	  python3 scripts/ir_maps.py $(CHECK_CASES)/ir_garbled $(CHECK_CASES)/ir_maps --level slice \
+	  $(PLOT_PYTHON) scripts/ir_maps.py $(CHECK_CASES)/ir_garbled $(CHECK_CASES)/ir_maps --level slice \
 	  --rails "$(call supply_nets,slice)",FAIL$(comma) .* is not understood,maps from a cut line)
 	@echo "$@: 2 passed, 0 failed"
 

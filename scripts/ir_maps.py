@@ -150,7 +150,7 @@ def main():
     try:
         import matplotlib
     except ImportError:
-        fail("matplotlib is not installed (python3 -m pip install matplotlib)")
+        fail("matplotlib is not installed (make python-env installs it into build/python)")
     matplotlib.use("Agg")
 
     # Draw the rails asked for
