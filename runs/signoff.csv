@@ -15,22 +15,6 @@ mahseer,setup_slack_ns,0.044768
 mahseer,synth_cells,14666
 mahseer,timed_endpoints,52527
 mahseer,wire_length_um,1.03663e+06
-mahseer_eco1,bench_latency_cycles,10
-mahseer_eco1,bench_load_end_ns,9188
-mahseer_eco1,bench_lookup_mps,595.898
-mahseer_eco1,cell_area_um2,3782.18
-mahseer_eco1,core_area_um2,317800
-mahseer_eco1,die_area_um2,322853
-mahseer_eco1,excepted_endpoints,4956
-mahseer_eco1,exceptions,25
-mahseer_eco1,hold_slack_ns,0.006028
-mahseer_eco1,max_delays_ns,11.785
-mahseer_eco1,period_ns,0.833
-mahseer_eco1,power_mw,297.4
-mahseer_eco1,setup_slack_ns,0.073739
-mahseer_eco1,synth_cells,14231
-mahseer_eco1,timed_endpoints,52079
-mahseer_eco1,wire_length_um,1.03147e+06
 slice,bench_latency_cycles,10
 slice,bench_load_end_ns,9188
 slice,bench_lookup_mps,595.898
