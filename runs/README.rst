@@ -240,6 +240,16 @@ means that the run did not reach the stage that gives the figure.
      - 0
      - 30,027 cells
      - 34c9af1
+   * - 2026-12-23-signoff-python
+     - slice and top
+     - clean make signoff, release bars, with no matplotlib in the machine's python3; SIGNOFF PASS at both levels; final DEFs equal release 1.3's
+     - clk +44.8 (extracted); flat +21.8
+     - 0
+     - +5.6 (FF)
+     - --
+     - 0
+     - 30,027 cells
+     - 04ce0db
 
 Overflow is that of the global route estimate at the end of placement. The
 top's estimate needed nine rounds to clear 577 overflowing edges, all at the
