@@ -29,7 +29,7 @@ require_modules() {
 }
 
 if [ "${1:-}" = "signoff" ]; then
-  # drop maps, chip drop and scan shift
+  # drop maps and chip drop
   require_modules "${SIGNOFF_PYTHON:-python3}" numpy matplotlib tomllib
   # GDS merge
   require_modules "${PYTHON_EXE:-python3}" klayout.db
