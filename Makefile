@@ -95,8 +95,7 @@ SIGNOFF_FLAGS ?=
 # project's own checks of the routed design. Run it with -k, so that each
 # check reports even when an earlier one fails. A missing Python package
 # stops it before the layouts.
-signoff: $(PYTHON_ENV_STAMP)
-	SIGNOFF_PYTHON=$(PLOT_PYTHON) tools/require.sh signoff
+signoff: check-signoff-python
 	$(MAKE) signoff-levels
 
 # The Python environment, and the packages that make signoff checks for,
